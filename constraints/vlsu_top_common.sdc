@@ -41,5 +41,13 @@ budget $ring output 2500 [get_ports {ring_out_valid ring_out_data[*]}]
 budget $core output 425 [get_ports {pwr_iso_ack pwr_vec_idle}]
 
 # test
-budget $core input $test_budget [get_ports {test_mode scan_en scan_in[*]}]
-budget $core output $test_budget [get_ports {scan_out[*]}]
+# Chain 33 runs through the ring's registers, so its pins count from the ring's clock.
+set ring_chain 33
+set core_chains {}
+for {set chain 0} {$chain < $ring_chain} {incr chain} {
+  lappend core_chains $chain
+}
+budget $core input $test_budget [get_ports [concat test_mode scan_en [lmap chain $core_chains {string cat scan_in\[$chain\]}]]]
+budget $core output $test_budget [get_ports [lmap chain $core_chains {string cat scan_out\[$chain\]}]]
+budget $ring input $test_budget [get_ports scan_in\[$ring_chain\]]
+budget $ring output $test_budget [get_ports scan_out\[$ring_chain\]]

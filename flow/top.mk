@@ -16,10 +16,11 @@ TOP_BUILD ?= build/vlsu_top
 TOP_DESIGN ?= designs/vlsu_top.json
 TOP_SDC ?= constraints/vlsu_top.sdc
 TOP_SDC_FUNC ?= constraints/vlsu_top_func.sdc
+TOP_SDC_SHIFT ?= constraints/vlsu_top_shift.sdc
 TOP_TIMEOUT ?= 3h
 
-# Four threads in every tool run, so that runs repeat.
-TOP_THREADS := 4
+# Eight threads in every tool run, so that runs repeat.
+TOP_THREADS := 8
 
 # Files of the top: the design description's list once it exists, else rtl/.
 # The tile's own files stay in the list; synthesis keeps vlsu_tile a black box.
@@ -130,7 +131,7 @@ TOP_FILL_CELLS ?= $(foreach tag,$(TOP_VT_TAGS),$(foreach cell,FILLERxp5 FILLER D
 TB := $(TOP_BUILD)
 
 # Environment of every tool run
-TOP_ENV = TOP_BUILD='$(TOP_BUILD)' TOP_SDC='$(TOP_SDC)' TOP_SDC_FUNC='$(TOP_SDC_FUNC)' TOP_RTL='$(TOP_RTL)' \
+TOP_ENV = TOP_BUILD='$(TOP_BUILD)' TOP_SDC='$(TOP_SDC)' TOP_SDC_FUNC='$(TOP_SDC_FUNC)' TOP_SDC_SHIFT='$(TOP_SDC_SHIFT)' TOP_RTL='$(TOP_RTL)' \
   TOP_PLATFORM='$(TOP_PLATFORM)' TOP_VT='$(TOP_VT)' TOP_PRIMARY_TAG='$(TOP_PRIMARY_TAG)' \
   TOP_LIBS_SS='$(TOP_LIBS_SS)' TOP_LIBS_TT='$(TOP_LIBS_TT)' TOP_LIBS_FF='$(TOP_LIBS_FF)' \
   TOP_TECH_LEF='$(TOP_TECH_LEF)' TOP_CELL_LEFS='$(TOP_CELL_LEFS)' TOP_DONT_USE='$(TOP_DONT_USE)' \
@@ -185,7 +186,7 @@ TOP_SYNTH_SETTINGS = '$(TOP_VT)' '$(TOP_CLOCK_PS)' '$(TOP_DONT_USE)' '$(TOP_PLAT
 TOP_FLOORPLAN_SETTINGS = '$(TOP_CHANNEL_MIN)' '$(TOP_SIDE_MARGIN)' '$(TOP_BUMP_SIZE)' '$(TOP_BUMP_MARGIN)' \
   '$(TOP_LANE_ROWS)' '$(TOP_HALO_X)' '$(TOP_HALO_ROWS)' '$(TOP_CLAMP_ROWS)' '$(TOP_TAP_DISTANCE)' \
   '$(TOP_CENTRE_MODULES)' '$(TOP_FENCE_GAP_ROWS)' '$(TOP_SLICE_ROWS)' '$(TOP_SLICE_INSET)' '$(TOP_CENTRE_WIDTH)' \
-  '$(TOP_CENTRE_ROWS)' '$(TOP_SYNC_PATTERN)'
+  '$(TOP_CENTRE_ROWS)' '$(TOP_SYNC_PATTERN)' '$(TOP_PIN_LENGTH)'
 TOP_PIN_SETTINGS = '$(TOP_M7_WIDTH)' '$(TOP_PIN_LAYER)' '$(TOP_PIN_LAYER_CENTRE)' '$(TOP_PIN_LENGTH)' '$(TOP_PIN_SPACING_TRACKS)'
 TOP_PDN_SETTINGS = '$(TOP_M7_WIDTH)' '$(TOP_M7_TILE_WIDTH)' '$(TOP_M7_TILE_PITCH)' '$(TOP_M8_WIDTH)' '$(TOP_M8_SPACING)' \
   '$(TOP_M9_WIDTH)' '$(TOP_M9_SPACING)' '$(TOP_BUMP_SIZE)' '$(TOP_BUMP_PITCH_MAX)'
@@ -310,7 +311,8 @@ $(TB)/6_place.odb: $(TB)/stamps/6_place.sha
 top-cts: $(TB)/7_cts.odb
 
 $(TB)/stamps/7_cts.sha: $(TB)/6_place.odb FORCE
-	$(call top_stamp,$(TOP_COMMON) $(TOP_FLOW_DIR)/clock_trunk.py $(TOP_FLOW_DIR)/cts.tcl,$(TOP_CTS_SETTINGS))
+	$(call top_stamp,$(TOP_SDC) $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) constraints/vlsu_top_common.sdc $(TOP_COMMON) \
+	  $(TOP_FLOW_DIR)/clock_trunk.py $(TOP_FLOW_DIR)/cts.tcl $(TOP_FLOW_DIR)/shift_hold.tcl,$(TOP_CTS_SETTINGS))
 
 $(TB)/7_cts.odb: $(TB)/stamps/7_cts.sha
 	@echo "top cts: clock trunk"
@@ -321,6 +323,9 @@ $(TB)/7_cts.odb: $(TB)/stamps/7_cts.sha
 	$(call top_run,7_2_cts,$(TOP_OPENROAD) $(TOP_FLOW_DIR)/cts.tcl)
 	@grep -E '^cts' $(TB)/logs/7_2_cts.log
 	@cat $(TB)/reports/cts_summary.txt $(TB)/reports/cts_tile_clock.txt
+	@echo "top cts: hold in shift"
+	$(call top_run,7_3_shift_hold,$(TOP_OPENROAD) $(TOP_FLOW_DIR)/shift_hold.tcl)
+	@grep -E '^shift' $(TB)/logs/7_3_shift_hold.log
 	@mv $(TB)/7_cts.tmp.odb $@
 
 # 8 ROUTE: global route, repair on its parasitics, antennas, detailed route
@@ -331,7 +336,8 @@ TOP_ROUTE_SETTINGS = '$(TOP_ROUTE_ITERATIONS)' '$(TOP_DETAIL_ROUTE_ITERATIONS)' 
 top-route: $(TB)/8_route.odb
 
 $(TB)/stamps/8_1_global_route.sha: $(TB)/7_cts.odb FORCE
-	$(call top_stamp,$(TOP_SDC) $(TOP_SDC_FUNC) $(TOP_COMMON) $(TOP_FLOW_DIR)/route_repair.tcl $(TOP_FLOW_DIR)/global_route.tcl,$(TOP_ROUTE_SETTINGS))
+	$(call top_stamp,$(TOP_SDC) $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) constraints/vlsu_top_common.sdc $(TOP_COMMON) \
+	  $(TOP_FLOW_DIR)/route_repair.tcl $(TOP_FLOW_DIR)/global_route.tcl,$(TOP_ROUTE_SETTINGS))
 
 $(TB)/8_1_global_route.odb: $(TB)/stamps/8_1_global_route.sha
 	@echo "top route: global route, repair"

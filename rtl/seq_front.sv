@@ -46,6 +46,8 @@ module seq_front #(
   logic                links_up;
   logic                accept;
   logic                send;
+  logic                ld_counted;    // accepted load, counted next cycle
+  logic                st_counted;    // accepted store, counted next cycle
   logic [SEQ_BITS-1:0] seq;
   logic [SEQ_BITS-1:0] used_now;
   logic [SEQ_BITS-1:0] used_next;
@@ -175,15 +177,29 @@ module seq_front #(
 
   // ACCESS COUNTERS
   // A clear wins over an access in the same cycle, which is then not counted.
+  // Each access is counted a cycle after it is accepted, so that acc_valid
+  // does not reach the counters' carry chains. A clear also drops the count of
+  // the cycle before, which it would have cleared anyway.
+  always_ff @(posedge clk) begin
+    if (!rst_n || count_clear) begin
+      ld_counted <= 1'b0;
+      st_counted <= 1'b0;
+    end else begin
+      ld_counted <= accept && count_en && !acc_store;
+      st_counted <= accept && count_en && acc_store;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n || count_clear) begin
       ld_count <= '0;
       st_count <= '0;
-    end else if (accept && count_en) begin
-      if (acc_store) begin
-        st_count <= st_count + 32'd1;
-      end else begin
+    end else begin
+      if (ld_counted) begin
         ld_count <= ld_count + 32'd1;
+      end
+      if (st_counted) begin
+        st_count <= st_count + 32'd1;
       end
     end
   end

@@ -60,9 +60,13 @@ if mode == "map":
     sys.exit(0)
 
 # FEED POINTS
-# Sign-off feeds each net at one point on every M9 strap of that net under
-# each of its bumps, at the bump's centre line.
+# A bump touches every M9 strap of its net that runs under it, along the
+# bump's whole height. Sign-off feeds each such strap at points one strap pitch
+# apart over that height. One row of points at the centre line left 2.13% of
+# VDD_VEC drop (run r10), since M9 then carried all of the current sideways.
 m9 = block.getTech().findLayer("M9")
+step = 2 * (float(env["TOP_M9_WIDTH"]) + float(env["TOP_M9_SPACING"]))
+rows = int((size / 2 - float(env["TOP_M9_WIDTH"]) / 2) // step)
 points = {"VDD": [], "VDD_VEC": [], "VSS": []}
 for net_name in points:
     net = block.findNet(net_name)
@@ -75,13 +79,19 @@ for net_name in points:
     for bump_net, x, y in bumps:
         if bump_net != net_name:
             continue
-        under = [
-            box for box in straps
-            if abs((box.xMin() + box.xMax()) / 2 / scale - x) < size / 2 and box.yMin() / scale <= y <= box.yMax() / scale
-        ]
-        if not under:
+        found = 0
+        for row in range(-rows, rows + 1):
+            row_y = y + row * step
+            under = [
+                box for box in straps
+                if abs((box.xMin() + box.xMax()) / 2 / scale - x) < size / 2
+                and box.yMin() / scale <= row_y <= box.yMax() / scale
+            ]
+            centres = sorted({(box.xMin() + box.xMax()) / 2 / scale for box in under})
+            points[net_name] += [(centre, row_y) for centre in centres]
+            found += len(centres)
+        if found == 0:
             sys.exit(f"no M9 strap of {net_name} under the bump at {x:.3f} {y:.3f}")
-        points[net_name] += [((box.xMin() + box.xMax()) / 2 / scale, y) for box in under]
 
 with open(output, "w") as file:
     file.write("# Written by flow/top/bumps.py from the power grid: feed points under each bump.\n")

@@ -52,6 +52,16 @@ if {$wrong > 0} {
   error "final: $wrong cells on the wrong supply"
 }
 
+# FENCES
+# The fences served placement alone. check_placement stops with a vector range
+# check while they exist (run r10), so the final database goes without them.
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 # DATABASE
 # Both are written ahead of extraction, which drops the router's patches.
 write_db $build/9_final.odb

@@ -89,6 +89,12 @@ halo_y = int(env["TOP_HALO_ROWS"]) * row_height
 # rail's vias as lying outside the die, and with one row the strip's M2 to M7
 # stacks no longer reached VDD (check_power_grid).
 core_bottom = 2 * row_height
+# Rows also stop two rows below the north edge. There the edge's M5 pins cover
+# the top rail, pdngen left out its M2 to M7 stacks, and the port buffers on it
+# dropped 161 mV of VDD (run r10).
+core_margin_north = 2 * row_height
+if dbu(float(env["TOP_PIN_LENGTH"])) >= core_margin_north:
+    sys.exit(f"north pins of {env['TOP_PIN_LENGTH']} um reach the top row")
 lane_band = core_bottom + int(env["TOP_LANE_ROWS"]) * row_height
 tile_y = lane_band + halo_y
 strip_bottom = round_up(tile_y + tile_height + halo_y, row_height)
@@ -97,7 +103,7 @@ die_width = round_up(2 * side + 7 * tile_pitch + tile_width, site_width)
 die_height = strip_bottom + strip_height
 
 die = f"0 0 {um(die_width)} {um(die_height)}"
-core = f"0 {um(core_bottom)} {um(die_width)} {um(die_height)}"
+core = f"0 {um(core_bottom)} {um(die_width)} {um(die_height - core_margin_north)}"
 design.evalTclString(f"initialize_floorplan -die_area {{{die}}} -core_area {{{core}}} -site {site.getName()}")
 design.evalTclString(f"source {env['TOP_PLATFORM']}/openRoad/make_tracks.tcl")
 print(f"die {um(die_width):.3f} x {um(die_height):.3f} um")
@@ -306,7 +312,7 @@ for g, tile in enumerate(tiles):
 centre_width = round_up(dbu(float(env["TOP_CENTRE_WIDTH"])), site_width)
 centre_bottom = slice_top + row_height * int(env["TOP_FENCE_GAP_ROWS"])
 centre_top = centre_bottom + row_height * int(env["TOP_CENTRE_ROWS"])
-if centre_top > die_height - row_height * int(env["TOP_FENCE_GAP_ROWS"]):
+if centre_top > die_height - core_margin_north - row_height * int(env["TOP_FENCE_GAP_ROWS"]):
     sys.exit(f"the centre fence reaches {um(centre_top):.3f} um, over the strip")
 middle = round_up(die_width // 2 - centre_width // 2, site_width)
 members = [inst for inst in cells if label.get(inst) == CENTRE]

@@ -104,7 +104,8 @@ add_pdn_stripe -grid lane -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid lane -layer M7 -width $m7_tile_width -spacing $m7_tile_spacing \
   -pitch $m7_tile_pitch -offset [expr {fmod($tile_x, $m7_tile_pitch)}] -starts_with POWER
 add_pdn_connect -grid lane -layers {M1 M2}
-add_pdn_connect -grid lane -layers {M2 M7}
+# The kit's V6 spacing fails at pdngen's own cut pitch, in the stacks too.
+add_pdn_connect -grid lane -layers {M2 M7} -cut_pitch 0.078
 
 pdngen
 

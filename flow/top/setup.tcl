@@ -38,10 +38,78 @@ proc top_timing_setup {sdc} {
   set_routing_layers -signal $::env(TOP_SIGNAL_LAYERS) -clock $::env(TOP_CLOCK_LAYERS)
 }
 
+# Buffers that repair adds on a lane path join the lane band and VDD_VEC
+# wherever they were put, since lane paths pass no clamp. Hold buffers on lane
+# outputs stood outside the band on VDD (run r10).
+proc join_lane_band {} {
+  set block [ord::get_db_block]
+  set band [$block findGroup lane_band]
+  set vdd_vec [$block findNet VDD_VEC]
+  set joined 0
+  foreach bterm [$block getBTerms] {
+    if {![string match lane_* [$bterm getName]]} {
+      continue
+    }
+    set nets [list [$bterm getNet]]
+    set seen {}
+    while {[llength $nets] > 0} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [dict exists $seen [$inst getName]]} {
+          continue
+        }
+        dict set seen [$inst getName] 1
+        if {![regexp {^(BUF|HB)} [$master getName]]} {
+          error "lane port [$bterm getName] meets [$inst getName] ([$master getName])"
+        }
+        if {[$inst getGroup] ne $band} {
+          if {[$inst getGroup] ne "NULL"} {
+            [$inst getGroup] removeInst $inst
+          }
+          $band addInst $inst
+          [$inst findITerm VDD] connect $vdd_vec
+          incr joined
+        }
+        foreach other [$inst getITerms] {
+          if {[$other isOutputSignal] || [$other isInputSignal]} {
+            if {[$other getNet] ne "NULL" && [$other getNet] ne $net} {
+              lappend nets [$other getNet]
+            }
+          }
+        }
+      }
+    }
+  }
+  return $joined
+}
+
+# Repair may size a clamp or change its flavour. Each goes back to the size
+# that the RTL names, as the clamp wrapper is dont_touch by design.
+proc restore_clamps {} {
+  set db [ord::get_db]
+  set restored 0
+  foreach clamp [get_cells $::env(TOP_CLAMP_CELLS)] {
+    set inst [sta::sta_to_db_inst $clamp]
+    set name [[$inst getMaster] getName]
+    if {![regexp {^(AND2|OR2)x\d+(_ASAP7_75t_[RL])$} $name -> kind flavour]} {
+      error "clamp [$inst getName] became $name"
+    }
+    if {$name ne "${kind}x2$flavour"} {
+      $inst swapMaster [$db findMaster ${kind}x2$flavour]
+      incr restored
+    }
+  }
+  return $restored
+}
+
 # Cells that repair or the tree adds inside a fence join its group, so that
 # detailed placement keeps them where they were put rather than pushing them
 # out of the fence.
 proc join_fences {} {
+  set joined [join_lane_band]
   set block [ord::get_db_block]
   set boxes {}
   foreach group [$block getGroups] {
@@ -50,7 +118,6 @@ proc join_fences {} {
       lappend boxes $group [lindex [$region getBoundaries] 0]
     }
   }
-  set joined 0
   foreach inst [$block getInsts] {
     if {[$inst getGroup] ne "NULL" || [$inst getPlacementStatus] ne "PLACED"} {
       continue
