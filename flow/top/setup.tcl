@@ -86,19 +86,20 @@ proc join_lane_band {} {
   return $joined
 }
 
-# Repair may size a clamp or change its flavour. Each goes back to the size
-# that the RTL names, as the clamp wrapper is dont_touch by design.
+# Repair may size a clamp or change its flavour. Each goes back to the kit
+# cell that the RTL and the power intent name, as the clamp wrapper is
+# dont_touch by design.
 proc restore_clamps {} {
   set db [ord::get_db]
   set restored 0
   foreach clamp [get_cells $::env(TOP_CLAMP_CELLS)] {
     set inst [sta::sta_to_db_inst $clamp]
     set name [[$inst getMaster] getName]
-    if {![regexp {^(AND2|OR2)x\d+(_ASAP7_75t_[RL])$} $name -> kind flavour]} {
+    if {![regexp {^(AND2|OR2)x\d+_ASAP7_75t_[RL]$} $name -> kind]} {
       error "clamp [$inst getName] became $name"
     }
-    if {$name ne "${kind}x2$flavour"} {
-      $inst swapMaster [$db findMaster ${kind}x2$flavour]
+    if {$name ne "${kind}x2_ASAP7_75t_R"} {
+      $inst swapMaster [$db findMaster ${kind}x2_ASAP7_75t_R]
       incr restored
     }
   }
