@@ -230,7 +230,14 @@ $(TB)/tile/vlsu_tile.lef: $(TB)/stamps/tile_lef.sha
 	@mv $@.tmp $@
 
 $(TB)/stamps/tile_lib_%.sha: FORCE
-	$(call top_stamp,$(TOP_TILE_ODB) $(TOP_TILE_SDC) $(TOP_FLOW_DIR)/abstract_lib.tcl $(TOP_FLOW_DIR)/setup.tcl,'$(TOP_TILE_ODB)' '$(TOP_PLATFORM)' '$*')
+	$(call top_stamp,$(TOP_TILE_ODB) $(TOP_TILE_SDC) $(TOP_FLOW_DIR)/abstract_lib.tcl $(TOP_FLOW_DIR)/setup.tcl,'$(TOP_TILE_ODB)' '$(TOP_PLATFORM)' '$*' '$(TILE_VT)' '$(TILE_ECO_VT)')
+
+# The tile's ECO swaps in SLVT cells, which the top's own libraries leave out,
+# and write_timing_model drops every arc through a cell that has no Liberty.
+# The views therefore read the tile's libraries, as tile-views does.
+$(TB)/tile/vlsu_tile_%.lib: TOP_LIBS_SS = $(TILE_LIBS_SS) $(TILE_ECO_LIBS_SS)
+$(TB)/tile/vlsu_tile_%.lib: TOP_LIBS_TT = $(TILE_LIBS_TT) $(TILE_ECO_LIBS_TT)
+$(TB)/tile/vlsu_tile_%.lib: TOP_LIBS_FF = $(TILE_LIBS_FF) $(TILE_ECO_LIBS_FF)
 
 $(TB)/tile/vlsu_tile_%.lib: $(TB)/stamps/tile_lib_%.sha
 	@mkdir -p $(TB)/logs $(TB)/tile
