@@ -37,9 +37,12 @@ check-scan: $(SIM_MODELS)
 	$(SIM_RUN) tests/sim/check_scan.py --level tile --db $(SCAN_TILE_DB) --report $(SCAN_TILE_REPORT) \
 	  --models $(SIM_MODELS) --work $(SIM_BUILD)/scan-tile
 
+# The eight tiles' gates make this Icarus run about half an hour long (2,236 shift
+# cycles; run r10 timed out at 1,200 s after 1,400 of them).
 check-scan-top: $(SIM_MODELS)
 	$(SIM_RUN) tests/sim/check_scan.py --level top --db $(SCAN_TOP_DB) --tile-db $(SCAN_TILE_DB) \
-	  --report $(SCAN_TOP_REPORT) --tile-report $(SCAN_TILE_REPORT) --models $(SIM_MODELS) --work $(SIM_BUILD)/scan-top
+	  --report $(SCAN_TOP_REPORT) --tile-report $(SCAN_TILE_REPORT) --models $(SIM_MODELS) --work $(SIM_BUILD)/scan-top \
+	  --timeout 3300
 
 check-xprop: $(SIM_MODELS)
 	$(SIM_RUN) tests/sim/check_xprop.py --level tile --netlist $(XPROP_TILE_NETLIST) \
