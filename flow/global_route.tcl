@@ -24,6 +24,9 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(TILE_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(TILE_HOLD_MARGIN) -setup_margin $::env(TILE_SETUP_MARGIN) \
   -max_buffer_percent $::env(TILE_HOLD_BUFFER_PCT)
+# Timing repair can leave a slew miss behind: a flop's QN on a 127 um wire to
+# its output buffer read 329 ps here and 324.6 ps at sign-off (run r09).
+repair_design -slew_margin $::env(TILE_SLEW_MARGIN)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_timing.rpt

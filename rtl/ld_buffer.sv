@@ -347,7 +347,17 @@ module ld_buffer #(
 
   // CREDIT INVARIANT
   // Credits held by the memory plus beats held never exceed the slots.
-  credits_within_slots: assert property (@(posedge clk) disable iff (!rst_n)
+  // The check waits for a first reset, because at the top rst_n is a pwr_tile
+  // register that is still unknown at the first clock edge to reach the tile.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  credits_within_slots: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     ({1'b0, held} + {1'b0, out_count} <= 4'(SLOTS)) && (free_slots == 3'(SLOTS) - held - out_count));
 
 endmodule

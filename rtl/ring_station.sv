@@ -110,15 +110,12 @@ module ring_station #(
   // transfer, which also lets a transfer that the core began before a ring
   // reset finish first. The request fields are not reset, so they stay
   // stable while the core may still be sampling them.
-  typedef enum logic [1:0] {
-    J_NONE,
-    J_WAIT,
-    J_REQ
-  } job_t;
-
-  job_t       job;
+  // req is itself the request state, and job_reg keeps only the register
+  // bits that req_index lacks. A copy of either would be merged away in
+  // synthesis and leave the RTL's copy without a partner in equivalence.
+  logic       waiting;        // a job waits for ack to fall
   logic       ack_sync;
-  logic [7:0] job_reg;
+  logic [7:3] job_reg;
   logic       respond;
 
   vlsu_sync u_ack_sync (
@@ -127,44 +124,31 @@ module ring_station #(
     .q   (ack_sync)
   );
 
-  assign busy    = job != J_NONE;
-  assign respond = job == J_REQ && ack_sync;
+  assign busy    = waiting | req;
+  assign respond = req & ack_sync;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      job <= J_NONE;
-      req <= 1'b0;
-    end else begin
-      case (job)
-        J_NONE: begin
-          if (take && needs_core) begin
-            job <= ack_sync ? J_WAIT : J_REQ;
-            req <= ~ack_sync;
-          end
-        end
-        J_WAIT: begin
-          if (!ack_sync) begin
-            job <= J_REQ;
-            req <= 1'b1;
-          end
-        end
-        J_REQ: begin
-          if (ack_sync) begin
-            job <= J_NONE;
-            req <= 1'b0;
-          end
-        end
-        default: begin
-          job <= J_NONE;
-          req <= 1'b0;
-        end
-      endcase
+      waiting <= 1'b0;
+      req     <= 1'b0;
+    end else if (waiting) begin
+      if (!ack_sync) begin
+        waiting <= 1'b0;
+        req     <= 1'b1;
+      end
+    end else if (req) begin
+      if (ack_sync) begin
+        req <= 1'b0;
+      end
+    end else if (take && needs_core) begin
+      waiting <= ack_sync;
+      req     <= ~ack_sync;
     end
   end
 
   always_ff @(posedge clk) begin
     if (take && needs_core) begin
-      job_reg   <= in_reg;
+      job_reg   <= in_reg[7:3];
       req_index <= in_reg[2:0];
       req_write <= in_op == OP_WRITE;
       req_data  <= in_data[2:0];
@@ -194,7 +178,7 @@ module ring_station #(
     if (!rst_n) begin
       ring_out_data <= '0;
     end else if (respond) begin
-      ring_out_data <= {OP_RESPONSE, 6'd0, job_reg, job_value};
+      ring_out_data <= {OP_RESPONSE, 6'd0, job_reg, req_index, job_value};
     end else if (answer_local) begin
       ring_out_data <= {OP_RESPONSE, 6'd0, in_reg, local_value};
     end else if (in_op == OP_READ || in_op == OP_WRITE) begin
