@@ -128,3 +128,14 @@ both on global-route parasitics with ideal clocks until a clock tree exists. Ove
      - 8,837 judged
      - 37,900 placed
      - 3,973
+   * - :doc:`r10_own_checks`
+     - 6b369f8, 422dc1c
+     - both
+     - own checks on the final layouts of r09 and r10
+     - -199.4 (flat)
+     - 
+     - -21.8 (flat)
+     - 
+     - 
+     - 
+     - 
