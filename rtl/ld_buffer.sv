@@ -349,6 +349,8 @@ module ld_buffer #(
   // Credits held by the memory plus beats held never exceed the slots.
   // The check waits for a first reset, because at the top rst_n is a pwr_tile
   // register that is still unknown at the first clock edge to reach the tile.
+  // Synthesis never sees it, so the tile's netlist stays as it was.
+`ifndef SYNTHESIS
   logic reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
@@ -359,5 +361,6 @@ module ld_buffer #(
 
   credits_within_slots: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     ({1'b0, held} + {1'b0, out_count} <= 4'(SLOTS)) && (free_slots == 3'(SLOTS) - held - out_count));
+`endif
 
 endmodule
