@@ -1160,6 +1160,11 @@ module vlsu_tb;
     if (power_up_from >= 0 && cyc - power_up_from < 11)
       fail($sformatf("links rose %0d cycles after the power-up was requested, too few for eight cycles of tile reset",
                      cyc - power_up_from));
+    // The core reset ends on the second clk edge after rst_n rises. The tiles then stay in reset for 8 cycles, the
+    // clamps open one cycle later and the links one after that, so 12 cycles is the earliest rise.
+    if (rst_high_from > up_from && cyc - rst_high_from < 12)
+      fail($sformatf("links rose %0d cycles after rst_n rose, expected at least 12 (two synchronizer edges, 8 of tile reset, clamps, links)",
+                     cyc - rst_high_from));
     power_up_from = -1;
     up_from = cyc;
     link_rises++;
