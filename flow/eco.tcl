@@ -24,6 +24,7 @@ tile_summary $reports/eco_before_summary.txt
 set db [ord::get_db]
 set suffix _$::env(TILE_ECO_TAG)
 set swapped 0
+set originals [dict create]
 for {set pass 1} {$pass <= $::env(TILE_ECO_PASSES)} {incr pass} {
   set ends [find_timing_paths -path_delay max -scenes ss -group_path_count 1000 -endpoint_path_count 1 \
     -slack_max $::env(TILE_ECO_SETUP_MARGIN)]
@@ -50,6 +51,7 @@ for {set pass 1} {$pass <= $::env(TILE_ECO_PASSES)} {incr pass} {
     if {$twin eq "NULL"} {
       continue
     }
+    dict set originals $inst $master
     $inst swapMaster $twin
     incr count
   }
@@ -95,6 +97,9 @@ foreach inst [dict keys $drivers] {
   }
   set twin [$db findMaster $stem$suffix]
   if {$twin ne "NULL"} {
+    if {![dict exists $originals $inst]} {
+      dict set originals $inst $master
+    }
     $inst swapMaster $twin
     incr count
   }
@@ -102,7 +107,35 @@ foreach inst [dict keys $drivers] {
 puts "eco: [dict size $drivers] drivers of pins within $::env(TILE_ECO_SLEW_PCT)% of the slew limit, $count swapped"
 incr swapped $count
 
-# A faster cell can break hold on a path that shares it.
+# A faster cell can break hold on a path that shares it. Swapped cells on a
+# path that misses hold go back to their own flavour (run r12: -2.6 ps).
+for {set pass 1} {$pass <= $::env(TILE_ECO_PASSES)} {incr pass} {
+  if {[sta::worst_slack -corner ff -min] >= 0} {
+    break
+  }
+  set ends [find_timing_paths -path_delay min -scenes ff -group_path_count 1000 -endpoint_path_count 1 -slack_max 0]
+  set reverted 0
+  foreach end $ends {
+    foreach point [get_property $end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output" || [string first / [get_full_name $pin]] < 0} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {[dict exists $originals $inst]} {
+        $inst swapMaster [dict get $originals $inst]
+        dict unset originals $inst
+        incr reverted
+      }
+    }
+  }
+  puts [format "eco: hold pass %d, %d endpoints under 0 ps, %d cells back to their own flavour" \
+    $pass [llength $ends] $reverted]
+  incr swapped -$reverted
+  if {$reverted == 0} {
+    break
+  }
+}
 set hold [sta::worst_slack -corner ff -min]
 if {$hold < 0} {
   error [format "eco: hold at FF is %.1f ps after the swap" $hold]
