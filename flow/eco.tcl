@@ -107,8 +107,10 @@ foreach inst [dict keys $drivers] {
 puts "eco: [dict size $drivers] drivers of pins within $::env(TILE_ECO_SLEW_PCT)% of the slew limit, $count swapped"
 incr swapped $count
 
-# A faster cell can break hold on a path that shares it. Swapped cells on a
-# path that misses hold go back to their own flavour (run r12: -2.6 ps).
+# A faster cell can break hold on a path that shares it, and the route stage
+# can leave a few picoseconds of hold behind (run r12: -2.6 ps). Swapped cells
+# on a path that misses hold go back to their own flavour, and the path's LVT
+# logic cells take RVT, which is slower from the same footprint.
 for {set pass 1} {$pass <= $::env(TILE_ECO_PASSES)} {incr pass} {
   if {[sta::worst_slack -corner ff -min] >= 0} {
     break
@@ -122,16 +124,22 @@ for {set pass 1} {$pass <= $::env(TILE_ECO_PASSES)} {incr pass} {
         continue
       }
       set inst [sta::sta_to_db_inst [$pin instance]]
+      set master [$inst getMaster]
       if {[dict exists $originals $inst]} {
         $inst swapMaster [dict get $originals $inst]
         dict unset originals $inst
         incr reverted
+      } elseif {![$master isSequential] && ![string match ICG* [$master getName]]
+                && [regexp {^(.*_ASAP7_75t)_L$} [$master getName] -> stem]} {
+        set slower [$db findMaster ${stem}_R]
+        if {$slower ne "NULL"} {
+          $inst swapMaster $slower
+          incr reverted
+        }
       }
     }
   }
-  puts [format "eco: hold pass %d, %d endpoints under 0 ps, %d cells back to their own flavour" \
-    $pass [llength $ends] $reverted]
-  incr swapped -$reverted
+  puts [format "eco: hold pass %d, %d endpoints under 0 ps, %d cells made slower" $pass [llength $ends] $reverted]
   if {$reverted == 0} {
     break
   }
