@@ -110,7 +110,9 @@ incr swapped $count
 # A faster cell can break hold on a path that shares it, and the route stage
 # can leave a few picoseconds of hold behind (run r12: -2.6 ps). Swapped cells
 # on a path that misses hold go back to their own flavour, and the path's LVT
-# logic cells take RVT, which is slower from the same footprint.
+# cells take RVT, which is slower from the same footprint. The misses were
+# scan hops from one flop's QN straight to the next flop's SI, so the
+# launching flop counts too.
 for {set pass 1} {$pass <= $::env(TILE_ECO_PASSES)} {incr pass} {
   if {[sta::worst_slack -corner ff -min] >= 0} {
     break
@@ -129,8 +131,7 @@ for {set pass 1} {$pass <= $::env(TILE_ECO_PASSES)} {incr pass} {
         $inst swapMaster [dict get $originals $inst]
         dict unset originals $inst
         incr reverted
-      } elseif {![$master isSequential] && ![string match ICG* [$master getName]]
-                && [regexp {^(.*_ASAP7_75t)_L$} [$master getName] -> stem]} {
+      } elseif {![string match ICG* [$master getName]] && [regexp {^(.*_ASAP7_75t)_L$} [$master getName] -> stem]} {
         set slower [$db findMaster ${stem}_R]
         if {$slower ne "NULL"} {
           $inst swapMaster $slower
