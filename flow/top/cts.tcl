@@ -29,6 +29,136 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# PORT REGISTER SKEW
+# The builder leaves the ungated registers about 50 ps ahead of the clock
+# gates' branches at SS, past sign-off's port skew limit of 5% of the period.
+# The functional constraints hold the test controls, which would otherwise
+# make every scan flop a port register.
+read_sdc $::env(TOP_SDC_FUNC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# port registers
+set port_registers {}
+foreach pin [concat [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat] \
+               [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+  if {![$pin is_top_level_port]} {
+    dict set port_registers [$pin instance] 1
+  }
+}
+
+# Lead on the mean of each register clock pin, by corner, in ps.
+proc clock_leads {} {
+  lassign [::clock_arrival::measure clk] name pins means
+  set leads {}
+  dict for {pin corners} $pins {
+    dict for {corner time} $corners {
+      dict set leads $corner $pin [sta::time_sta_ui [expr {[dict get $means $corner] - $time}]]
+    }
+  }
+  return $leads
+}
+
+# Register clock pins under a net through buffers, if every one leads the
+# mean. Empty where one does not, or where the net reaches a clock gate, a
+# tile or the ring's mux.
+proc early_sinks {net leads} {
+  set sinks {}
+  foreach pin [get_pins -of_objects $net] {
+    if {![$pin is_load]} {
+      continue
+    }
+    if {[dict exists $leads $pin]} {
+      if {[dict get $leads $pin] <= 0} {
+        return {}
+      }
+      lappend sinks $pin
+      continue
+    }
+    set cell [[$pin instance] liberty_cell]
+    if {$cell eq "NULL" || ![$cell is_buffer]} {
+      return {}
+    }
+    set output [get_pins -of_objects [$pin instance] -filter "direction == output"]
+    set below [early_sinks [$output net] $leads]
+    if {![llength $below]} {
+      return {}
+    }
+    lappend sinks {*}$below
+  }
+  return $sinks
+}
+
+# Each round delays by one buffer the highest net above each early port
+# register whose registers all lead the mean, so that a whole ungated tree
+# moves together. On a leaf that also holds later registers, only the early
+# ones move.
+set port_lead_ps 15
+set skew_buffers 0
+for {set round 1} {$round <= 6} {incr round} {
+  set leads [dict get [clock_leads] ss]
+  set moves {}
+  dict for {pin lead} $leads {
+    if {$lead <= $port_lead_ps || ![dict exists $port_registers [$pin instance]]} {
+      continue
+    }
+    set net [$pin net]
+    if {![llength [early_sinks $net $leads]]} {
+      set early [lmap load [get_pins -of_objects $net] {
+        if {![dict exists $leads $load] || [dict get $leads $load] <= 0} continue
+        set load
+      }]
+      dict set moves $net $early
+      continue
+    }
+    while {1} {
+      set driver [get_pins -of_objects $net -filter "direction == output"]
+      if {![llength $driver] || [set cell [[$driver instance] liberty_cell]] eq "NULL" || ![$cell is_buffer]} {
+        break
+      }
+      set parent [[get_pins -of_objects [$driver instance] -filter "direction == input"] net]
+      if {![llength [early_sinks $parent $leads]]} {
+        break
+      }
+      set net $parent
+    }
+    dict set moves $net {}
+  }
+  if {![dict size $moves]} {
+    break
+  }
+
+  dict for {net loads} $moves {
+    if {[llength $loads]} {
+      insert_buffer -load_pins $loads -buffer_cell $::env(TOP_CLOCK_BUFFER) -buffer_name clk_skew -net_name clk_skew_net
+    } else {
+      insert_buffer -net $net -buffer_cell $::env(TOP_CLOCK_BUFFER) -buffer_name clk_skew -net_name clk_skew_net
+    }
+  }
+  incr skew_buffers [dict size $moves]
+  estimate_parasitics -placement
+  puts "cts: port skew round $round, [dict size $moves] clock nets delayed by a buffer"
+}
+
+set leads [clock_leads]
+set summary [open $reports/cts_port_skew.txt w]
+foreach corner {ss ff} {
+  set offsets [lmap {pin lead} [dict get $leads $corner] {
+    if {![dict exists $port_registers [$pin instance]]} continue
+    expr {-$lead}
+  }]
+  puts $summary [format "%s: %d port registers from %.1f to %+.1f ps on the mean" $corner [llength $offsets] \
+    [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+}
+puts $summary "$skew_buffers clock buffers added"
+close $summary
+
+# The port budgets follow the moved mean.
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
 report_clock_skew -setup -corner ss > $reports/cts_skew.txt
 report_clock_skew -hold -corner ff >> $reports/cts_skew.txt
 
