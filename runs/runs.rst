@@ -139,3 +139,25 @@ both on global-route parasitics with ideal clocks until a clock tree exists. Ove
      - 
      - 
      - 
+   * - :doc:`r11_top_route`
+     - 95a31c9
+     - top
+     - GDS, whole sign-off run
+     - -87.1 (sign-off)
+     - -631
+     - -14.1
+     - 0
+     - 0 judged
+     - 37,656 placed
+     - 4,015
+   * - :doc:`r12_tile_route`
+     - a3452b2
+     - tile
+     - GDS, whole sign-off run
+     - +15.1 (sign-off)
+     - 0
+     - +6.5
+     - 0
+     - 0 judged
+     - 49,789
+     - 6,340

@@ -8,18 +8,18 @@ vlsu_tile,bench_st_latency_max,4
 vlsu_tile,bench_st_latency_min,4
 vlsu_tile,bench_workload_from_ns,181.527
 vlsu_tile,bench_workload_to_ns,1296.62
-vlsu_tile,cell_area_um2,6335.83
+vlsu_tile,cell_area_um2,6340.35
 vlsu_tile,core_area_um2,9784.19
 vlsu_tile,die_area_um2,10365.9
 vlsu_tile,excepted_endpoints,0
 vlsu_tile,exceptions,3
-vlsu_tile,hold_slack_ns,0.008704
+vlsu_tile,hold_slack_ns,0.006498
 vlsu_tile,period_ns,0.943
-vlsu_tile,power_mw,31.8563
-vlsu_tile,setup_slack_ns,0.013841
+vlsu_tile,power_mw,31.8646
+vlsu_tile,setup_slack_ns,0.015113
 vlsu_tile,synth_cells,36016
 vlsu_tile,timed_endpoints,38065
-vlsu_tile,wire_length_um,411137
+vlsu_tile,wire_length_um,411475
 vlsu_top,bench_cycles,1560
 vlsu_top,bench_ld_bytes_per_cycle,512
 vlsu_top,bench_ld_latency_max,5
@@ -29,18 +29,18 @@ vlsu_top,bench_st_latency_max,4
 vlsu_top,bench_st_latency_min,4
 vlsu_top,bench_workload_from_ns,181.527
 vlsu_top,bench_workload_to_ns,1296.62
-vlsu_top,cell_area_um2,3972.7
-vlsu_top,core_area_um2,146920
+vlsu_top,cell_area_um2,4014.95
+vlsu_top,core_area_um2,146267
 vlsu_top,die_area_um2,147573
-vlsu_top,excepted_endpoints,212
+vlsu_top,excepted_endpoints,204
 vlsu_top,exceptions,16
-vlsu_top,hold_slack_ns,-0.121879
+vlsu_top,hold_slack_ns,-0.014088
 vlsu_top,ld_latency_spread,0
 vlsu_top,max_delays_ns,0.943
 vlsu_top,period_ns,0.943
-vlsu_top,power_mw,278.795
-vlsu_top,setup_slack_ns,-0.17169
+vlsu_top,power_mw,278.84
+vlsu_top,setup_slack_ns,-0.087103
 vlsu_top,st_latency_spread,0
-vlsu_top,synth_cells,19034
-vlsu_top,timed_endpoints,51931
-vlsu_top,wire_length_um,619838
+vlsu_top,synth_cells,19006
+vlsu_top,timed_endpoints,52377
+vlsu_top,wire_length_um,616846

@@ -6,37 +6,41 @@ elements to four 128-bit lane ports, and take the reverse path for stores. A top
 beat streams and holds the configuration ring, the power sequencer and the isolation clamps of the switchable tile supply
 VDD_VEC. The kit is ASAP7 and the core clock is 943 ps at SS.
 
-![Routed top, eight tiles under the always-on strip](runs/r10_top_route.png)
+![Routed top, eight tiles under the always-on strip](runs/r11_top_route.png)
 
-The design is not signed off. Both levels are routed to GDS from an empty build folder by `make signoff` (runs r09 and
-r10). The tile's whole sign-off run passes every check but electrical, where one pin is 4.6 ps over the slew limit. The
-top's first whole sign-off run has slack, electrical, crossings, gate simulation, RTL equivalence, IR drop, DRC (V6
-spacing in the grid), clock port skew and placement open. Every open item is listed with its figure in `signoff/pending`.
+The design is not signed off. Both levels are routed to GDS. The tile of run r12 is signed off (SIGNOFF PASS). The
+top's run r11 is built on the earlier tile of r09 and has setup (-87.1 ps), hold (-14.1 ps), VSS drop (3.15%), two scan
+outputs without a port buffer and clock port skew open. Every open item is listed with its figure in
+`signoff/pending`. The project's own checks ran on the final layouts of r09 and r10 (runs/r10_own_checks.rst). Flat
+timing failed there, as did the clamp and hand-off power-intent checks, which pass on r11's top after the flow fix.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Core clock at SS | 943 ps | tile routed, sign-off: setup +13.8 ps (func), +5.40 ns (shift) | r09, cd0c243 |
-| | | top routed, sign-off: setup -171.7 ps (func, from `scan_in[33]`) | r10, cd0c243 |
-| Hold at FF | no negative slack | tile routed, sign-off: +8.7 ps; top routed: -7.9 ps | r09, r10 |
-| Load and store rate | at least 506.88 bytes a cycle each way | 512 and 512 (bench run workload) | r09, cd0c243 |
-| Latency, every offset and width | fixed, at most 5 cycles | loads 5 to 5, stores 4 to 4 | r09, cd0c243 |
-| Tile size | about 26,000 cells | 36,016 synthesized at `LB_DEPTH` 2, 49,753 routed with hold and port buffers | r01, r09 |
-| Top size | about 12,000 cells | 19,034 synthesized, 4,688 of them clamps; 37,900 placed with port buffers and trees | r10, cd0c243 |
-| Tile starting utilization | 52% | 52.0% at the floorplan, 65.1% routed | r03, r09 |
+| Core clock at SS | 943 ps | tile routed, sign-off: setup +15.1 ps (func), +5.41 ns (shift) | r12, a3452b2 |
+| | | top routed, sign-off: setup -87.1 ps (func, from `acc_vl[3]` to slice 0) | r11, 95a31c9 |
+| | | flat, both levels: setup -199.4 ps (func), -73.8 ps across the tile edge (`lane_ld_ready` into tile clock gates) | r10 own checks |
+| Hold at FF | no negative slack | tile routed, sign-off: +6.5 ps; top routed: -14.1 ps; flat: -21.8 ps (`lane_st_data` into the tiles) | r12, r11, r10 own checks |
+| Load and store rate | at least 506.88 bytes a cycle each way | 512 and 512 (bench run workload) | r12, a3452b2 |
+| Latency, every offset and width | fixed, at most 5 cycles | loads 5 to 5, stores 4 to 4 | r12, a3452b2 |
+| Tile size | about 26,000 cells | 36,016 synthesized at `LB_DEPTH` 2, 49,789 routed with hold and port buffers | r01, r12 |
+| Top size | about 12,000 cells | 19,006 synthesized, 4,688 of them clamps; 37,656 placed with port buffers and trees | r11, 95a31c9 |
+| Tile starting utilization | 52% | 52.0% at the floorplan, 65.2% routed | r03, r12 |
 | Tile outline | 2:1 | 142.7 x 72.6 um | r03, 00b8160 |
 | Channels between tiles | at most 10 um | 8.5 um | r06, 2e90e27 |
-| SLVT share | at most 32% at each level | 0.4% (tile, routed), 0% (top) | r09, r10 |
-| Routing layers | tile M1 to M6, top M1 to M7, M8 and M9 power | tile routed on M2 to M6, top on M2 to M7 | r09, r10 |
-| Static IR drop | tile 0.6%, top 1.8% (3% at 1.25 times the power) | tile 0.576% (VDD) and 0.530% (VSS) at 31.9 mW; top VDD 22.9%, VSS 4.03%, VDD_VEC 2.13%, open | r09, r10 |
-| DRC and LVS | no class of error beyond a stock block's | tile: 0 judged markers, LVS clean; top: LVS clean, 8,837 V6 spacing markers | r09, r10 |
-| Clock | tile clock-pin slew at most 60 ps at TT | tile 54.9 ps, port skew 36.9 ps, insertion 274 ps at SS | r08 |
-| Isolation simulation | no unknown at top flops or north outputs | holds on the synthesized top, 3,000 cycles | `make check-isolation`, c53db7d |
-| Clamp netlist check | every crossing through a clamp in the always-on strip | 4,688 clamps, 586 a tile, all in the strip, on the placed top | `make check-clamps`, 948a357 |
-| Power intent | two domains, every tile output through its own clamp | 4,688 clamps named by 40 strategies, all crossings clamped (synthesized top) | `make check-upf`, ee62f64 |
-| Coverage | 90% of lines and branches | top 98.6% and 96.6%, tile 100% and 99.2%, in `make ci` | b4f1d34, r09 |
-| Mutants | 26 of 30, 14 of 20 in control | top 30 and 19, tile 30 and 20; the top's survivor is proved equivalent by `make check-formal` | 55dd169 |
+| SLVT share | at most 32% at each level | 0.3% (tile, routed), 0% (top) | r12, r11 |
+| Routing layers | tile M1 to M6, top M1 to M7, M8 and M9 power | tile routed on M2 to M6, top on M2 to M7 | r12, r11 |
+| Static IR drop | tile 0.6%, top 1.8% (3% at 1.25 times the power) | tile 0.574% at 31.9 mW; top VDD and VDD_VEC pass, VSS 3.15%, open | r12, r11 |
+| DRC and LVS | no class of error beyond a stock block's | tile and top: 0 judged markers, LVS clean | r12, r11 |
+| Clock | tile clock-pin slew at most 60 ps at TT | tile 54.9 ps, port skew 36.9 ps, insertion 273 ps at SS | r12 |
+| Scan | every chain shifts | tile 4 chains, 1,848 cycles; top 34 chains, 2,236 cycles (`make check-scan`, `make check-scan-top`) | r09, r10 own checks |
+| Four-state reset | no control output unknown after reset | tile and top final netlists, 300 cycles (`make check-xprop`) | r10 own checks |
+| Isolation simulation | no unknown at top flops or north outputs | holds on the final tops of r10 and r11, 3,000 cycles (`make check-isolation`) | r10 own checks, r11 |
+| Clamp netlist check | every crossing through a clamp in the always-on strip | final r11 top: pass, 4,688 clamps (r10: 9 failures, from lane hold buffers off the lane band and a resized clamp) | r11, r10 own checks |
+| Power intent | two domains, every tile output through its own clamp | synthesized netlists pass (`make check-upf`); the final r11 top passes the hand-off check (r10's failed on the same clamps and buffers) | r11, r10 own checks |
+| Coverage | 90% of lines and branches | top 99.1% and 96.9%, tile 100% and 99.2%, also in `make ci` | r11, r12 |
+| Mutants | 26 of 30, 14 of 20 in control | pass at both levels; the top's one survivor is proved equivalent by `make check-formal` | r11, r12 |
 
 runs/runs.rst has the table of runs and a record of each.
 
