@@ -400,7 +400,8 @@ response comes at most 12 ring cycles after its request.
 ``STATUS.error[g]`` is set by a pulse of tile g's ``sts_error`` or by a request credit dropped at slice g, and ``STATUS.abort[g]`` when a
 link reset finds slice g with accesses in flight. Both are sticky until a ``CLEAR`` write or the core reset. The response to a ``CTRL``
 or ``CLEAR`` write is sent after the write has taken effect in the core domain. Reads of ``STATUS`` and the counters return the
-value held at the start of the ``clk`` cycle in which the core domain takes the request.
+value held at the start of the ``clk`` cycle in which the core domain takes the request. An access accepted in cycle t
+is in its counter from the start of cycle t + 2.
 
 Where a ring action and core events meet in one ``clk`` cycle:
 
