@@ -14,7 +14,7 @@ include tests/flat.mk
 include tests/formal.mk
 
 .PHONY: help ci ci-function ci-flow ci-early ci-floorplan ci-sim signoff signoff-tile signoff-tile-run signoff-top \
-  signoff-top-run signoff-checks
+  signoff-top-run signoff-scan signoff-checks
 
 help:
 	@echo "make ci        the checks of every landing: function, the tile flow to global placement, early sign-off, floorplan targets"
@@ -67,7 +67,8 @@ define signoff_step
 	@$(1) || echo "$(2)" >> $(SIGNOFF_MISSES)
 endef
 
-# The tile's sign-off run goes on beside the top flow (make -j2 on the steps below).
+# The tile's sign-off run goes on beside the top flow, and the scan simulations beside the top's sign-off run
+# (make -j2 on the steps below).
 signoff:
 	@mkdir -p build/signoff && rm -f $(SIGNOFF_MISSES) && touch $(SIGNOFF_MISSES)
 	$(MAKE) -j2 signoff-checks
@@ -86,9 +87,11 @@ signoff-top: signoff-tile
 signoff-top-run: signoff-top
 	$(call signoff_step,signoff run signoff/vlsu_top.toml -j $(JOBS) $(SIGNOFF_RECORD) --out $(TOP_SIGNOFF),signoff vlsu_top)
 
-signoff-checks: signoff-tile-run signoff-top-run
+signoff-scan: signoff-top
 	$(call signoff_step,$(MAKE) check-scan SCAN_TILE_DB=$(TILE_BUILD)/8_final.odb,check-scan)
 	$(call signoff_step,$(MAKE) check-scan-top SCAN_TILE_DB=$(TILE_BUILD)/8_final.odb SCAN_TOP_DB=$(TOP_BUILD)/9_final.odb,check-scan-top)
+
+signoff-checks: signoff-tile-run signoff-top-run signoff-scan
 	$(call signoff_step,$(MAKE) check-xprop XPROP_TILE_NETLIST=$(TILE_SIGNOFF)/layout/final.v XPROP_TOP_NETLIST=$(TOP_SIGNOFF)/layout/final.v,check-xprop)
 	$(call signoff_step,$(MAKE) check-isolation ISOLATION_DB=$(TOP_BUILD)/9_final.odb XPROP_TILE_NETLIST=$(TILE_SIGNOFF)/layout/final.v,check-isolation)
 	$(call signoff_step,$(MAKE) check-clamps CLAMP_DB=$(TOP_BUILD)/9_final.odb,check-clamps)
