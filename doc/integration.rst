@@ -93,13 +93,14 @@ Supplies and bumps
      - Bumps
    * - VDD
      - always on, ``PD_TOP``
-     - over the always-on strip, above each channel
+     - over the always-on strip, above each channel and above each end column
    * - VDD_VEC
      - switched by the board, ``PD_VEC`` (tiles and the lane buffer band)
      - one at each tile's centre over the tile row
    * - VSS
      - common
-     - at each channel over the tile row, and above each VDD_VEC bump over the strip
+     - at each channel and half a pitch beyond each end tile over the tile row, and above each VDD_VEC bump over the
+       strip
 
 Both rails are at the same voltage, so no level shifter is needed. The bumps are 40 um at about 70 um pitch, in two rows
 about 70 um apart. They are not drawn, and the bump map gives their centres. The chip's bump plan must place its bumps at

@@ -389,7 +389,9 @@ Bumps
 ~~~~~
 
 40 um bumps sit at half the tile pitch, about 70 um. Over the tile row, VDD_VEC is at each tile's centre and VSS at each
-channel. Over the strip, VDD and VSS alternate, with VSS above VDD_VEC. Specification's rule: the tile-row bumps are placed
+channel and half a pitch beyond each end tile. Over the strip, VDD and VSS alternate, with VSS above VDD_VEC. The end
+columns give the end tiles a VSS bump on each side, as every other tile has; the die's side margins (about 24 um) make room
+for them. Specification's rule: the tile-row bumps are placed
 about 25 um above the south edge, so that the two rows are about 70 um apart, no closer than the pitch along a row. The
 bumps are not drawn. The bump map gives their centres, and sign-off feeds each net at those points on the M9 straps.
 

@@ -109,6 +109,11 @@ TOP_DETAIL_ROUTE_ITERATIONS ?= 64
 TOP_SLEW_MARGIN ?= 30
 TOP_SETUP_MARGIN ?= 10
 
+# ECO on the routed database
+TOP_ECO_HOLD_MARGIN ?= 3
+TOP_ECO_SETUP_GUARD ?= 40
+TOP_ECO_PASSES ?= 4
+
 # Fill and GDS. The tile brings SLVT cells, so the GDS reads that flavour too.
 TOP_TILE_GDS ?= build/vlsu_tile/8_final.gds
 TOP_FINAL_TAGS ?= L R SL
@@ -158,7 +163,8 @@ TOP_ENV = TOP_BUILD='$(TOP_BUILD)' TOP_SDC='$(TOP_SDC)' TOP_SDC_FUNC='$(TOP_SDC_
   TOP_CLOCK_BUFFER='$(TOP_CLOCK_BUFFER)' TOP_CLOCK_REPEATER_UM='$(TOP_CLOCK_REPEATER_UM)' TOP_CLOCK_CLUSTER_SIZE='$(TOP_CLOCK_CLUSTER_SIZE)' \
   TOP_CLOCK_CLUSTER_DIAMETER='$(TOP_CLOCK_CLUSTER_DIAMETER)' TOP_TILE_INSERTION_PS='$(TOP_TILE_INSERTION_PS)' TOP_CLOCK_PAD_STAGES='$(TOP_CLOCK_PAD_STAGES)' \
   TOP_ROUTE_ITERATIONS='$(TOP_ROUTE_ITERATIONS)' TOP_DETAIL_ROUTE_ITERATIONS='$(TOP_DETAIL_ROUTE_ITERATIONS)' \
-  TOP_SLEW_MARGIN='$(TOP_SLEW_MARGIN)' TOP_SETUP_MARGIN='$(TOP_SETUP_MARGIN)' TOP_FILL_CELLS='$(TOP_FILL_CELLS)' \
+  TOP_SLEW_MARGIN='$(TOP_SLEW_MARGIN)' TOP_SETUP_MARGIN='$(TOP_SETUP_MARGIN)' TOP_ECO_HOLD_MARGIN='$(TOP_ECO_HOLD_MARGIN)' \
+  TOP_ECO_SETUP_GUARD='$(TOP_ECO_SETUP_GUARD)' TOP_ECO_PASSES='$(TOP_ECO_PASSES)' TOP_FILL_CELLS='$(TOP_FILL_CELLS)' \
   TOP_FINAL_TAGS='$(TOP_FINAL_TAGS)' \
   TOP_THREADS='$(TOP_THREADS)' OMP_NUM_THREADS=$(TOP_THREADS)
 
@@ -198,7 +204,7 @@ TOP_PLACE_SETTINGS = '$(TOP_SCAN_CHAINS)' '$(TOP_SCAN_BIN)' '$(TOP_TREE_MIN_LOAD
 TOP_CTS_SETTINGS = '$(TOP_CLOCK_BUFFER)' '$(TOP_CLOCK_REPEATER_UM)' '$(TOP_CLOCK_CLUSTER_SIZE)' '$(TOP_CLOCK_CLUSTER_DIAMETER)' \
   '$(TOP_TILE_INSERTION_PS)' '$(TOP_CLOCK_PAD_STAGES)' '$(TOP_HOLD_MARGIN)'
 
-.PHONY: top-synth top-abstract top-floorplan top-pins top-pdn top-place top-cts top-route top-final top-clean FORCE
+.PHONY: top-synth top-abstract top-floorplan top-pins top-pdn top-place top-cts top-route top-eco top-final top-clean FORCE
 FORCE:
 
 # 1 SYNTH: Yosys (read_slang), vlsu_tile a black box, clamps and clock gates kept
@@ -366,10 +372,24 @@ $(TB)/8_route.odb: $(TB)/stamps/8_route.sha
 	  echo "top route: $$markers DRC markers"; \
 	  if [ "$$markers" -ne 0 ]; then echo "top route: the database is kept with its markers for sign-off's drc and routing checks"; fi
 
+# 8 ECO: extraction of the routed database, hold by flavour swaps
+TOP_ECO_SETTINGS = '$(TOP_ECO_HOLD_MARGIN)' '$(TOP_ECO_SETUP_GUARD)' '$(TOP_ECO_PASSES)'
+
+top-eco: $(TB)/8_eco.odb
+
+$(TB)/stamps/8_eco.sha: $(TB)/8_route.odb FORCE
+	$(call top_stamp,$(TOP_SDC) $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) constraints/vlsu_top_common.sdc $(TOP_COMMON) \
+	  $(TOP_FLOW_DIR)/eco.tcl,$(TOP_ECO_SETTINGS))
+
+$(TB)/8_eco.odb: $(TB)/stamps/8_eco.sha
+	@echo "top eco: extraction, hold by flavour"
+	$(call top_run,8_3_eco,$(TOP_OPENROAD) $(TOP_FLOW_DIR)/eco.tcl)
+	@grep -E '^eco' $(TB)/logs/8_3_eco.log
+
 # 9 FINAL: fill, database, netlist and DEF, extraction, timing, GDS with the tile's GDS merged
 top-final: $(TB)/9_final.gds
 
-$(TB)/stamps/9_final.sha: $(TB)/8_route.odb FORCE
+$(TB)/stamps/9_final.sha: $(TB)/8_eco.odb FORCE
 	$(call top_stamp,$(TOP_SDC_FUNC) $(TOP_COMMON) $(TOP_FLOW_DIR)/final.tcl $(TOP_FLOW_DIR)/stream.py $(TOP_TILE_GDS) \
 	  $(TB)/tile/vlsu_tile.lef,'$(TOP_FILL_CELLS)' '$(TOP_FINAL_TAGS)' '$(TOP_PLATFORM)')
 

@@ -25,8 +25,8 @@ size = float(env["TOP_BUMP_SIZE"])
 
 # BUMP MAP
 # Bumps stand at half the tile pitch in two rows. Over the tile row VDD_VEC is
-# at each tile's centre and VSS at each channel. Over the strip VDD and VSS
-# alternate, with VSS above each VDD_VEC bump.
+# at each tile's centre and VSS at each channel and beyond each end tile. Over
+# the strip VDD and VSS alternate, with VSS above each VDD_VEC bump.
 boxes = [tile.getBBox() for tile in tiles]
 tile_row_y = (boxes[0].yMin() + boxes[0].yMax()) / 2 / scale
 strip_bottom = min(row.getBBox().yMin() for row in block.getRows() if row.getBBox().yMin() >= boxes[0].yMax())
@@ -37,6 +37,7 @@ for g, box in enumerate(boxes):
     if g < 7:
         columns.append(("channel", (box.xMax() + boxes[g + 1].xMin()) / 2 / scale))
 pitch = columns[1][1] - columns[0][1]
+columns = [("end", columns[0][1] - pitch)] + columns + [("end", columns[-1][1] + pitch)]
 if pitch > float(env["TOP_BUMP_PITCH_MAX"]):
     sys.exit(f"bump pitch {pitch:.3f} um is over {env['TOP_BUMP_PITCH_MAX']} um")
 
@@ -45,7 +46,8 @@ for index, (kind, x) in enumerate(columns):
     bumps.append(("VDD_VEC" if kind == "tile" else "VSS", x, tile_row_y))
     bumps.append(("VSS" if kind == "tile" else "VDD", x, strip_y))
 for net, x, y in bumps:
-    if x - size / 2 < die.xMin() / scale or x + size / 2 > die.xMax() / scale or y + size / 2 > die.yMax() / scale:
+    if x - size / 2 < die.xMin() / scale - 0.001 or x + size / 2 > die.xMax() / scale + 0.001 \
+            or y + size / 2 > die.yMax() / scale:
         sys.exit(f"{net} bump at {x:.3f} {y:.3f} leaves the die")
 
 if mode == "map":

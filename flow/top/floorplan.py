@@ -82,7 +82,12 @@ channel = tile_pitch - tile_width
 if channel > channel_limit:
     sys.exit(f"channel {um(channel):.3f} um is over the 10 um limit: the tile width "
              f"{um(tile_width):.3f} um misses the {um(strap_grid):.3f} um grid")
-side = round_up(dbu(float(env["TOP_SIDE_MARGIN"])), origin_grid)
+# Beyond each end tile stands one more column of bumps at half the tile pitch,
+# as over a channel, so that the end tiles are fed from both sides. VSS
+# dropped 3.15% at u_tile_0 and u_tile_7 with bumps on their inner side only
+# (run r11), against a limit of 1.8%. The side margin makes room for it.
+end_bump_margin = (tile_pitch - tile_width) / 2 + dbu(float(env["TOP_BUMP_SIZE"])) / 2
+side = round_up(max(dbu(float(env["TOP_SIDE_MARGIN"])), int(math.ceil(end_bump_margin))), origin_grid)
 halo_x = dbu(float(env["TOP_HALO_X"]))
 halo_y = int(env["TOP_HALO_ROWS"]) * row_height
 # Rows start two rows above the south edge. On the edge pdngen drops the first
@@ -166,19 +171,35 @@ for g, tile in enumerate(tiles):
 CENTRE = "centre"
 centre_modules = env["TOP_CENTRE_MODULES"].split()
 clamp_column = {inst: g for g, group in clamps.items() for inst in group}
+# Synthesis names a flop after its output net, and a broadcast net may take the
+# name of its alias in one column: seq_front's entry selects and ordering count
+# and pwr_ctrl's tile commands came out named in column 0. A column's own cells
+# repeat in the other columns, so a column name found in no other column seeds
+# nothing, and the data flow places the cell.
+column_names = {}
+for inst in cells:
+    column = re.match(r"g_strip\[(\d)\]\.(.*)", inst.getName().replace("\\", ""))
+    if column:
+        column_names.setdefault(column.group(2), set()).add(int(column.group(1)))
+aliases = []
 label = {}
 for inst in cells:
     name = inst.getName().replace("\\", "")
-    column = re.match(r"g_strip\[(\d)\]\.", name)
+    column = re.match(r"g_strip\[(\d)\]\.(.*)", name)
     if inst in clamp_column:
         continue
-    if column:
+    if column and len(column_names[column.group(2)]) < 2:
+        aliases.append(name)
+    elif column:
         label[inst] = int(column.group(1))
     elif name.split(".")[0] in centre_modules:
         label[inst] = CENTRE
 for g, tile in enumerate(tiles):
     label[tile] = g
 seeds = dict(label)
+print(f"region seeds: {len(aliases)} column names found in one column only, placed by data flow")
+for name in sorted(aliases):
+    print(f"region seeds:   {name}")
 
 widths = {}
 for bterm in block.getBTerms():
@@ -258,41 +279,62 @@ for inst in cells:
 # A gate that drives registers in several columns gets a copy in each of them.
 # Flat synthesis merges the eight columns' equal gates on the same broadcast
 # nets (the reset and pass_cmd into every pass register) into one, which then
-# fans out across the whole strip from a single place.
+# fans out across the whole strip from a single place. A gate that also serves
+# the centre stays there with the centre's sinks. Copying runs until nothing
+# changes, since a copied gate's copies hang on its driver's net, and that
+# driver must be copied in turn: pwr_ctrl's link command reached column 7
+# through a gate in column 0 when the passes stopped after one.
 clones = 0
-for inst in list(cells):
-    master_name = inst.getMaster().getName()
-    if inst in clamp_column or master_name.startswith(("DFF", "SDF", "ICG", "TIE")):
-        continue
-    outputs = [iterm for iterm in inst.getITerms() if iterm.isOutputSignal() and iterm.getNet() is not None]
-    if len(outputs) != 1 or outputs[0].getNet().getBTerms():
-        continue
-    net = outputs[0].getNet()
-    by_column = {}
-    for sink in net.getITerms():
-        if sink.isOutputSignal():
+copies = {}
+changed = True
+while changed:
+    changed = False
+    for inst in list(cells):
+        master_name = inst.getMaster().getName()
+        if inst in clamp_column or master_name.startswith(("DFF", "SDF", "ICG", "TIE")):
             continue
-        owner = clamp_column.get(sink.getInst(), label.get(sink.getInst()))
-        by_column.setdefault(owner, []).append(sink)
-    columns = sorted(key for key in by_column if isinstance(key, int))
-    if len(columns) < 2 or None in by_column:
-        continue
-    label[inst] = columns[0]
-    for g in columns[1:]:
-        copy = odb.dbInst_create(block, inst.getMaster(), f"{inst.getName()}_column_{g}")
-        for iterm in inst.getITerms():
-            if iterm.isInputSignal() and iterm.getNet() is not None:
-                copy.findITerm(iterm.getMTerm().getName()).connect(iterm.getNet())
-        copy_net = odb.dbNet_create(block, f"{net.getName()}_column_{g}")
-        copy.findITerm(outputs[0].getMTerm().getName()).connect(copy_net)
-        for sink in by_column[g]:
-            sink.disconnect()
-            sink.connect(copy_net)
-        label[copy] = g
-        cells.append(copy)
-        clones += 1
-    if inst in free:
-        free.remove(inst)
+        outputs = [iterm for iterm in inst.getITerms() if iterm.isOutputSignal() and iterm.getNet() is not None]
+        if len(outputs) != 1 or outputs[0].getNet().getBTerms():
+            continue
+        net = outputs[0].getNet()
+        by_column = {}
+        for sink in net.getITerms():
+            if sink.isOutputSignal():
+                continue
+            owner = clamp_column.get(sink.getInst(), label.get(sink.getInst()))
+            by_column.setdefault(owner, []).append(sink)
+        if None in by_column or len(by_column) < 2:
+            continue
+        columns = sorted(key for key in by_column if isinstance(key, int))
+        others = [key for key in by_column if not isinstance(key, int)]
+        if not columns:
+            continue
+        if others:
+            label[inst] = others[0]
+            targets = columns
+        else:
+            label[inst] = columns[0]
+            targets = columns[1:]
+        for g in targets:
+            if (inst.getName(), g) in copies:
+                copy_net = copies[(inst.getName(), g)]
+            else:
+                copy = odb.dbInst_create(block, inst.getMaster(), f"{inst.getName()}_column_{g}")
+                for iterm in inst.getITerms():
+                    if iterm.isInputSignal() and iterm.getNet() is not None:
+                        copy.findITerm(iterm.getMTerm().getName()).connect(iterm.getNet())
+                copy_net = odb.dbNet_create(block, f"{net.getName()}_column_{g}")
+                copy.findITerm(outputs[0].getMTerm().getName()).connect(copy_net)
+                copies[(inst.getName(), g)] = copy_net
+                label[copy] = g
+                cells.append(copy)
+                clones += 1
+            for sink in by_column[g]:
+                sink.disconnect()
+                sink.connect(copy_net)
+            changed = True
+        if inst in free:
+            free.remove(inst)
 print(f"region copies: {clones} gates copied into the columns they drive")
 
 # Each slice with its pwr_tile and clock gates is fenced over its own tile,

@@ -80,11 +80,17 @@ foreach inst [$block getInsts] {
     lappend tiles [$inst getName]
   }
 }
-foreach tile [lsort $tiles] {
+# The end tiles' grids reach the die's sides, under the end bumps.
+set die_width [expr {[[$block getDieArea] xMax] / double($dbu)}]
+set tile_width [expr {[[[$block findInst u_tile_0] getMaster] getWidth] / double($dbu)}]
+set tiles [lsort $tiles]
+foreach tile $tiles {
   set x [expr {[lindex [[$block findInst $tile] getLocation] 0] / double($dbu)}]
   set m9_offset [expr {fmod($m9_pitch - fmod($x, $m9_pitch), $m9_pitch)}]
+  set left [expr {$tile eq [lindex $tiles 0] ? $x : $reach}]
+  set right [expr {$tile eq [lindex $tiles end] ? $die_width - $x - $tile_width : $reach}]
   define_pdn_grid -name $tile -macro -instances $tile -voltage_domains CORE -grid_over_boundary \
-    -halo [list $reach [expr {$tile_y - $band_top / double($dbu)}] $reach 0]
+    -halo [list $left [expr {$tile_y - $band_top / double($dbu)}] $right 0]
   add_pdn_stripe -grid $tile -layer M7 -width $m7_tile_width -spacing $m7_tile_spacing \
     -pitch $m7_tile_pitch -offset 0 -nets {VDD_VEC VSS}
   add_pdn_stripe -grid $tile -layer M8 -width $::env(TOP_M8_WIDTH) -spacing $::env(TOP_M8_SPACING) \

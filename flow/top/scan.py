@@ -227,11 +227,26 @@ def stitch():
             previous = qn.getNet()
             stitched += 1
 
-        # scan_out leaves its tie cell and takes the last QN
+        # scan_out leaves its tie cell and takes the last QN, through a port
+        # buffer of its own: buffer_ports passes over a port that a tie drives.
         end = output_net(f"scan_out[{index}]")
         old = end.getNet()
         end.disconnect()
-        end.connect(previous)
+        if isinstance(end, odb.dbBTerm):
+            buffer = odb.dbInst_create(block, find_master(f"BUFx2_ASAP7_75t_{env['TOP_PRIMARY_TAG']}"),
+                                       f"scan_out_{index}_port_buffer")
+            pin = end.getBBox()
+            x = min(max(pin.xMin(), die.xMin()), die.xMax() - buffer.getMaster().getWidth())
+            y = max(row.getBBox().yMin() for row in block.getRows())
+            buffer.setLocation(x, y)
+            buffer.setPlacementStatus("PLACED")
+            buffer.findITerm("A").connect(previous)
+            port_net = odb.dbNet_create(block, f"scan_out_{index}_port")
+            buffer.findITerm("Y").connect(port_net)
+            end.connect(port_net)
+            print(f"chain {index}: port buffer {buffer.getName()} added")
+        else:
+            end.connect(previous)
         if old is not None and not old.getBTerms():
             loads = [iterm for iterm in old.getITerms() if not iterm.isOutputSignal()]
             if not loads:
