@@ -161,3 +161,14 @@ both on global-route parasitics with ideal clocks until a clock tree exists. Ove
      - 0 judged
      - 49,789
      - 6,340
+   * - :doc:`r13_tile_clean`
+     - f29bb64
+     - tile
+     - GDS from an empty build folder, whole sign-off run
+     - +15.1 (sign-off)
+     - 0
+     - +6.5
+     - 0
+     - 0 judged
+     - 49,789
+     - 6,340
