@@ -100,8 +100,11 @@ TOP_CLOCK_BUFFER ?= BUFx12f_ASAP7_75t_L
 TOP_CLOCK_REPEATER_UM ?= 80
 TOP_CLOCK_CLUSTER_SIZE ?= 20
 TOP_CLOCK_CLUSTER_DIAMETER ?= 40
-TOP_TILE_INSERTION_PS ?= 241
-TOP_CLOCK_PAD_STAGES ?= 13
+# With the port-skew buffers of the tree step, 13 stages led by 258 to 262 ps at
+# SS against the views' 248.4 ps (run r14), and lane_ld_ready missed setup into
+# the tiles by 35.7 ps after the tree. One stage fewer is for the next run.
+TOP_TILE_INSERTION_PS ?= 248
+TOP_CLOCK_PAD_STAGES ?= 12
 
 # Routing and repair on routed parasitics
 TOP_ROUTE_ITERATIONS ?= 15
