@@ -172,3 +172,14 @@ both on global-route parasitics with ideal clocks until a clock tree exists. Ove
      - 0 judged
      - 49,789
      - 6,340
+   * - :doc:`r14_top_place`
+     - f159d76
+     - top
+     - global route (detailed route not finished)
+     - -41.7
+     - -786.5
+     - -20.9
+     - 0
+     - not routed
+     - 37,670 placed
+     - 3,669

@@ -8,11 +8,20 @@ VDD_VEC. The kit is ASAP7 and the core clock is 943 ps at SS.
 
 ![Routed top, eight tiles under the always-on strip](runs/r11_top_route.png)
 
-The design is not signed off. Both levels are routed to GDS. The tile of run r12 is signed off (SIGNOFF PASS). The
-top's run r11 is built on the earlier tile of r09 and has setup (-87.1 ps), hold (-14.1 ps), VSS drop (3.15%), two scan
-outputs without a port buffer and clock port skew open. Every open item is listed with its figure in
-`signoff/pending`. The project's own checks ran on the final layouts of r09 and r10 (runs/r10_own_checks.rst). Flat
-timing failed there, as did the clamp and hand-off power-intent checks, which pass on r11's top after the flow fix.
+The design is not signed off. Both levels are routed to GDS. The tile is signed off (SIGNOFF PASS): run r12, and
+run r13, which rebuilt it from a clean checkout with `make signoff` and repeated r12 exactly. The last routed and signed
+top is r11, on the earlier tile of r09, with setup (-87.1 ps), hold (-14.1 ps), VSS drop (3.15%), two scan outputs
+without a port buffer and clock port skew open. Run r14 rebuilt the top on r13's tile with the fixes for these (the
+centre's broadcast flops back in the centre, scan output buffers, end bump columns, a routed hold ECO stage) and reached
+global route: setup -41.7 ps (`lane_ld_ready` into the tiles) and hold -20.9 ps (descriptor broadcast), not yet routed
+or signed off. Every open item is listed with its figure in `signoff/pending`. The project's own checks ran on the final
+layouts of r09 and r10 (runs/r10_own_checks.rst), and scan on r13's tile. Flat timing failed there, as did the clamp
+and hand-off power-intent checks, which pass on r11's top after the flow fix.
+
+A whole `make signoff` from an empty build folder takes longer than one working session on this machine: the tile part
+took 3 h 37 min in r13 (detailed routing 2 h 31 min); the top reached global route 2 h 8 min after its abstract in r14
+(12 threads), and r11's top took 1 h 26 min to route and about 1 h 25 min to sign off.
+It has not yet run through in one invocation.
 
 ## Targets and results
 
@@ -25,7 +34,7 @@ timing failed there, as did the clamp and hand-off power-intent checks, which pa
 | Load and store rate | at least 506.88 bytes a cycle each way | 512 and 512 (bench run workload) | r12, a3452b2 |
 | Latency, every offset and width | fixed, at most 5 cycles | loads 5 to 5, stores 4 to 4 | r12, a3452b2 |
 | Tile size | about 26,000 cells | 36,016 synthesized at `LB_DEPTH` 2, 49,789 routed with hold and port buffers | r01, r12 |
-| Top size | about 12,000 cells | 19,006 synthesized, 4,688 of them clamps; 37,656 placed with port buffers and trees | r11, 95a31c9 |
+| Top size | about 12,000 cells | 19,006 synthesized, 4,688 of them clamps; 37,656 placed with port buffers and trees (r14: 37,670) | r11, 95a31c9; r14 |
 | Tile starting utilization | 52% | 52.0% at the floorplan, 65.2% routed | r03, r12 |
 | Tile outline | 2:1 | 142.7 x 72.6 um | r03, 00b8160 |
 | Channels between tiles | at most 10 um | 8.5 um | r06, 2e90e27 |
@@ -34,7 +43,7 @@ timing failed there, as did the clamp and hand-off power-intent checks, which pa
 | Static IR drop | tile 0.6%, top 1.8% (3% at 1.25 times the power) | tile 0.574% at 31.9 mW; top VDD and VDD_VEC pass, VSS 3.15%, open | r12, r11 |
 | DRC and LVS | no class of error beyond a stock block's | tile and top: 0 judged markers, LVS clean | r12, r11 |
 | Clock | tile clock-pin slew at most 60 ps at TT | tile 54.9 ps, port skew 36.9 ps, insertion 273 ps at SS | r12 |
-| Scan | every chain shifts | tile 4 chains, 1,848 cycles; top 34 chains, 2,236 cycles (`make check-scan`, `make check-scan-top`) | r09, r10 own checks |
+| Scan | every chain shifts | tile 4 chains, 1,848 cycles; top 34 chains, 2,236 cycles (`make check-scan`, `make check-scan-top`) | r09 and r13, r10 own checks |
 | Four-state reset | no control output unknown after reset | tile and top final netlists, 300 cycles (`make check-xprop`) | r10 own checks |
 | Isolation simulation | no unknown at top flops or north outputs | holds on the final tops of r10 and r11, 3,000 cycles (`make check-isolation`) | r10 own checks, r11 |
 | Clamp netlist check | every crossing through a clamp in the always-on strip | final r11 top: pass, 4,688 clamps (r10: 9 failures, from lane hold buffers off the lane band and a resized clamp) | r11, r10 own checks |
