@@ -2,7 +2,7 @@ r13: the tile from a clean checkout
 ===================================
 
 ``make signoff JOBS=6 SIGNOFF_RECORD=--record`` on a fresh clone of commit f29bb64, with an empty build folder. The
-machine's build cache was empty at the start of the session, so every stage ran from the RTL. The tile's files are the
+machine's build cache was empty, so every stage ran from the RTL. The tile's files are the
 same as at r12 (a3452b2).
 
 What it shows:
@@ -18,7 +18,7 @@ What it shows:
   (7 min of Icarus).
 
 Times on this machine, at 8 threads. For its first 45 minutes detailed routing ran beside a 6-thread tile placement
-and an 8-thread top placement of this session (``make ci-flow``, ``make top-place`` on a placed tile), then alone.
+and an 8-thread top placement (``make ci-flow``, ``make top-place`` on a placed tile), then alone.
 
 .. list-table::
    :header-rows: 1
@@ -37,7 +37,7 @@ and an 8-thread top placement of this session (``make ci-flow``, ``make top-plac
      - 3 h 37 min
 
 The top part of this ``make signoff`` was stopped by hand at the tile's Liberty views, 5 minutes after it began. At
-these speeds the top's flow (about 3 h) and its sign-off run (about 1 h 30 min) would have ended after the session, and
+these speeds the top's flow (about 4 h) and its sign-off run (about 1 h 30 min) would have ended after the eight hours available, and
 the top's files had meanwhile moved on (a8043ba). The top was built at that commit instead, on this tile, as r14. The
 whole target has therefore still not run through in one invocation.
 

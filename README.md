@@ -18,7 +18,7 @@ or signed off. Every open item is listed with its figure in `signoff/pending`. T
 layouts of r09 and r10 (runs/r10_own_checks.rst), and scan on r13's tile. Flat timing failed there, as did the clamp
 and hand-off power-intent checks, which pass on r11's top after the flow fix.
 
-A whole `make signoff` from an empty build folder takes longer than one working session on this machine: the tile part
+A whole `make signoff` from an empty build folder takes longer than the eight hours that a run may take on this machine: the tile part
 took 3 h 37 min in r13 (detailed routing 2 h 31 min); the top reached global route 2 h 8 min after its abstract in r14
 (12 threads), and r11's top took 1 h 26 min to route and about 1 h 25 min to sign off.
 It has not yet run through in one invocation.
