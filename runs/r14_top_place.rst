@@ -4,7 +4,8 @@ r14: the top on r13's tile, to global route
 ``make top-abstract top-final TOP_THREADS=12`` at commit f159d76 (the flow of a8043ba and its feed points), on r13's
 tile, started when r13's views were written. It ran at 12 threads so that it would reach routing sooner,
 beside r13's sign-off run and ``.ci/run``. The figures below are from the flow's own reports. Detailed routing began at
-the end of the time available and did not finish, so this run has no GDS and no sign-off run.
+the end of the time available and was stopped in its first minutes, to give the machine to ``.ci/run``, so this run has
+no GDS and no sign-off run.
 
 What changed since r11, each from a finding of r11:
 
