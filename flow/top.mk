@@ -328,7 +328,7 @@ top-cts: $(TB)/7_cts.odb
 
 $(TB)/stamps/7_cts.sha: $(TB)/6_place.odb FORCE
 	$(call top_stamp,$(TOP_SDC) $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) constraints/vlsu_top_common.sdc $(TOP_COMMON) \
-	  $(TOP_FLOW_DIR)/clock_trunk.py $(TOP_FLOW_DIR)/cts.tcl $(TOP_FLOW_DIR)/shift_hold.tcl,$(TOP_CTS_SETTINGS))
+	  $(TOP_FLOW_DIR)/clock_trunk.py $(TOP_FLOW_DIR)/cts.tcl $(TOP_FLOW_DIR)/centre_tap.tcl $(TOP_FLOW_DIR)/shift_hold.tcl,$(TOP_CTS_SETTINGS))
 
 $(TB)/7_cts.odb: $(TB)/stamps/7_cts.sha
 	@echo "top cts: clock trunk"
@@ -353,7 +353,7 @@ top-route: $(TB)/8_route.odb
 
 $(TB)/stamps/8_1_global_route.sha: $(TB)/7_cts.odb FORCE
 	$(call top_stamp,$(TOP_SDC) $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) constraints/vlsu_top_common.sdc $(TOP_COMMON) \
-	  $(TOP_FLOW_DIR)/route_repair.tcl $(TOP_FLOW_DIR)/global_route.tcl,$(TOP_ROUTE_SETTINGS))
+	  $(TOP_FLOW_DIR)/route_repair.tcl $(TOP_FLOW_DIR)/centre_tap.tcl $(TOP_FLOW_DIR)/global_route.tcl,$(TOP_ROUTE_SETTINGS))
 
 $(TB)/8_1_global_route.odb: $(TB)/stamps/8_1_global_route.sha
 	@echo "top route: global route, repair"

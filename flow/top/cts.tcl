@@ -1,4 +1,5 @@
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/centre_tap.tcl
 
 read_db $build/7_1_trunk.odb
 read_corners
@@ -28,6 +29,13 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# CENTRE TAP
+balance_centre_tap cts
+puts "cts: [join_fences] centre tap buffers joined their fences"
+puts "cts: [connect_supplies] centre tap buffers connected to their supplies"
+detailed_placement
 estimate_parasitics -placement
 
 # PORT REGISTER SKEW

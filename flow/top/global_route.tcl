@@ -1,4 +1,5 @@
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/centre_tap.tcl
 
 read_db $build/8_1_repair.odb
 read_corners
@@ -24,6 +25,17 @@ global_route -verbose -congestion_iterations $::env(TOP_ROUTE_ITERATIONS) \
 repair_antennas
 check_antennas -report_file $reports/global_route_antennas.txt
 
+# CENTRE TAP ON THE FINAL GLOBAL ROUTES
+# These routes put hops of the centre's chain on other layers than the first
+# global route did (run r14: its zigzag stages 18 ps faster at SS).
+estimate_parasitics -global_routing
+global_route -start_incremental
+set centre_stages [balance_centre_tap "route, final global route"]
+join_fences
+connect_supplies
+detailed_placement
+global_route -end_incremental
+
 # REPORTS
 estimate_parasitics -global_routing
 read_sdc $::env(TOP_SDC_FUNC)
@@ -38,6 +50,7 @@ puts $summary [format "setup WNS %.1f ps, TNS %.1f ps (SS, global route, func)" 
   [sta::worst_slack -corner ss -max] [sta::total_negative_slack -corner ss -max]]
 puts $summary [format "hold WNS %.1f ps, TNS %.1f ps (FF, global route, func)" \
   [sta::worst_slack -corner ff -min] [sta::total_negative_slack -corner ff -min]]
+puts $summary "centre tap: $centre_stages stages added on the final global routes"
 close $summary
 
 write_db $build/8_1_global_route.odb

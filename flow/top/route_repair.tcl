@@ -1,4 +1,5 @@
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/centre_tap.tcl
 
 read_db $build/7_cts.odb
 read_corners
@@ -19,6 +20,17 @@ global_route -verbose -congestion_iterations $::env(TOP_ROUTE_ITERATIONS) \
   -congestion_report_file $reports/route_congestion.rpt
 estimate_parasitics -global_routing
 puts [format "route: before repair, setup WNS %.1f ps (SS, func), hold WNS %.1f ps (FF, func)" \
+  [sta::worst_slack -corner ss -max] [sta::worst_slack -corner ff -min]]
+
+# CENTRE TAP ON ROUTED PARASITICS
+# The new buffers are legalized with the repair buffers in the next stage.
+global_route -start_incremental
+balance_centre_tap route
+puts "route: [join_fences] centre tap buffers joined their fences"
+puts "route: [connect_supplies] centre tap buffers connected to their supplies"
+global_route -end_incremental
+estimate_parasitics -global_routing
+puts [format "route: centre tap balanced, setup WNS %.1f ps (SS, func), hold WNS %.1f ps (FF, func)" \
   [sta::worst_slack -corner ss -max] [sta::worst_slack -corner ff -min]]
 
 # REPAIR ON ROUTED PARASITICS
