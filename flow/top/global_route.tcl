@@ -17,6 +17,17 @@ set_global_routing_layer_adjustment $::env(TOP_SIGNAL_LAYERS) $::env(TOP_LAYER_A
 foreach layer $::env(TOP_LOW_LAYERS) {
   set_global_routing_layer_adjustment $layer $::env(TOP_LOW_LAYER_ADJUST)
 }
+global_route -congestion_iterations $::env(TOP_ROUTE_ITERATIONS)
+
+# CENTRE TAP ON THE FINAL GLOBAL ROUTES
+# These routes can put hops of the centre's chain on other layers than the
+# first global route did (run r14: its zigzag stages 18 ps faster at SS), so
+# the tap is balanced again and every net routed again.
+estimate_parasitics -global_routing
+set centre_stages [balance_centre_tap "route, final global route"]
+join_fences
+connect_supplies
+detailed_placement
 global_route -verbose -congestion_iterations $::env(TOP_ROUTE_ITERATIONS) \
   -congestion_report_file $reports/route_congestion_repair.rpt
 
@@ -24,17 +35,6 @@ global_route -verbose -congestion_iterations $::env(TOP_ROUTE_ITERATIONS) \
 # The kit's LEF has no antenna rules, so both find nothing today.
 repair_antennas
 check_antennas -report_file $reports/global_route_antennas.txt
-
-# CENTRE TAP ON THE FINAL GLOBAL ROUTES
-# These routes put hops of the centre's chain on other layers than the first
-# global route did (run r14: its zigzag stages 18 ps faster at SS).
-estimate_parasitics -global_routing
-global_route -start_incremental
-set centre_stages [balance_centre_tap "route, final global route"]
-join_fences
-connect_supplies
-detailed_placement
-global_route -end_incremental
 
 # REPORTS
 estimate_parasitics -global_routing

@@ -24,11 +24,12 @@ puts [format "route: before repair, setup WNS %.1f ps (SS, func), hold WNS %.1f 
 
 # CENTRE TAP ON ROUTED PARASITICS
 # The new buffers are legalized with the repair buffers in the next stage.
-global_route -start_incremental
+# Routed incrementally, they left the parasitics inconsistent for repair
+# (EST-0104), so every net is routed again.
 balance_centre_tap route
 puts "route: [join_fences] centre tap buffers joined their fences"
 puts "route: [connect_supplies] centre tap buffers connected to their supplies"
-global_route -end_incremental
+global_route -congestion_iterations $::env(TOP_ROUTE_ITERATIONS)
 estimate_parasitics -global_routing
 puts [format "route: centre tap balanced, setup WNS %.1f ps (SS, func), hold WNS %.1f ps (FF, func)" \
   [sta::worst_slack -corner ss -max] [sta::worst_slack -corner ff -min]]
