@@ -17,19 +17,21 @@ set_global_routing_layer_adjustment $::env(TOP_SIGNAL_LAYERS) $::env(TOP_LAYER_A
 foreach layer $::env(TOP_LOW_LAYERS) {
   set_global_routing_layer_adjustment $layer $::env(TOP_LOW_LAYER_ADJUST)
 }
-global_route -congestion_iterations $::env(TOP_ROUTE_ITERATIONS)
+global_route -verbose -congestion_iterations $::env(TOP_ROUTE_ITERATIONS) \
+  -congestion_report_file $reports/route_congestion_repair.rpt
 
 # CENTRE TAP ON THE FINAL GLOBAL ROUTES
 # These routes can put hops of the centre's chain on other layers than the
 # first global route did (run r14: its zigzag stages 18 ps faster at SS), so
-# the tap is balanced again and every net routed again.
+# the tap is balanced again, as in the repair stage.
 estimate_parasitics -global_routing
+global_route -start_incremental
 set centre_stages [balance_centre_tap "route, final global route"]
 join_fences
 connect_supplies
 detailed_placement
-global_route -verbose -congestion_iterations $::env(TOP_ROUTE_ITERATIONS) \
-  -congestion_report_file $reports/route_congestion_repair.rpt
+global_route -end_incremental
+estimate_parasitics -placement
 
 # ANTENNAS
 # The kit's LEF has no antenna rules, so both find nothing today.

@@ -23,13 +23,16 @@ puts [format "route: before repair, setup WNS %.1f ps (SS, func), hold WNS %.1f 
   [sta::worst_slack -corner ss -max] [sta::worst_slack -corner ff -min]]
 
 # CENTRE TAP ON ROUTED PARASITICS
-# The new buffers are legalized with the repair buffers in the next stage.
-# Routed incrementally, they left the parasitics inconsistent for repair
-# (EST-0104), so every net is routed again.
+# The new buffers are routed incrementally and legalized with the repair
+# buffers in the next stage. A second full route in this session left nets
+# without routes, and the estimator keeps database edits as invalid
+# parasitics until a placement estimate, which repair then stops on (EST-0104).
+global_route -start_incremental
 balance_centre_tap route
 puts "route: [join_fences] centre tap buffers joined their fences"
 puts "route: [connect_supplies] centre tap buffers connected to their supplies"
-global_route -congestion_iterations $::env(TOP_ROUTE_ITERATIONS)
+global_route -end_incremental
+estimate_parasitics -placement
 estimate_parasitics -global_routing
 puts [format "route: centre tap balanced, setup WNS %.1f ps (SS, func), hold WNS %.1f ps (FF, func)" \
   [sta::worst_slack -corner ss -max] [sta::worst_slack -corner ff -min]]
