@@ -13,10 +13,17 @@ set reports $build/reports
 
 # PARASITICS
 # Hold was met at global route and missed once extracted (run r11: -1.3 and
-# -14.1 ps at FF), so the ECO reads the routed wires.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(TOP_PLATFORM)/rcx_patterns.rules
-write_spef $build/8_3_eco.spef
+# -14.1 ps at FF), so the ECO reads the routed wires. Extraction drops the
+# router's patches from the database (run r15's sign-off routing check: 40,814
+# minimum-area markers on M2 alone), so it runs in a session of its own, and
+# this one keeps the routed database as it was read.
+set script [open $build/8_3_extract.tcl w]
+puts $script "read_db $build/8_route.odb"
+puts $script "define_process_corner -ext_model_index 0 X"
+puts $script "extract_parasitics -ext_model_file $::env(TOP_PLATFORM)/rcx_patterns.rules"
+puts $script "write_spef $build/8_3_eco.spef"
+close $script
+exec openroad -no_init -no_splash -exit -threads $::env(TOP_THREADS) $build/8_3_extract.tcl >@ stdout 2>@ stderr
 file delete -force vlsu_top.totCap
 read_spef -corner ss $build/8_3_eco.spef
 read_spef -corner ff $build/8_3_eco.spef
