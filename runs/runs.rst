@@ -183,3 +183,14 @@ both on global-route parasitics with ideal clocks until a clock tree exists. Ove
      - not routed
      - 37,670 placed
      - 3,669
+   * - :doc:`r15_top_route`
+     - e1d1937
+     - top
+     - GDS, whole sign-off run
+     - -31.2 (sign-off)
+     - -267.4 (sign-off, func)
+     - -20.5
+     - 0
+     - 0 router markers
+     - 39,956
+     - 3,956

@@ -6,47 +6,44 @@ elements to four 128-bit lane ports, and take the reverse path for stores. A top
 beat streams and holds the configuration ring, the power sequencer and the isolation clamps of the switchable tile supply
 VDD_VEC. The kit is ASAP7 and the core clock is 943 ps at SS.
 
-![Routed top, eight tiles under the always-on strip](runs/r11_top_route.png)
+![Routed top, eight tiles under the always-on strip](runs/r15_top_route.png)
 
 The design is not signed off. Both levels are routed to GDS. The tile is signed off (SIGNOFF PASS): run r12, and
-run r13, which rebuilt it from a clean checkout with `make signoff` and repeated r12 exactly. The last routed and signed
-top is r11, on the earlier tile of r09, with setup (-87.1 ps), hold (-14.1 ps), VSS drop (3.15%), two scan outputs
-without a port buffer and clock port skew open. Run r14 rebuilt the top on r13's tile with the fixes for these (the
-centre's broadcast flops back in the centre, scan output buffers, end bump columns, a routed hold ECO stage) and reached
-global route: setup -41.7 ps (`lane_ld_ready` into the tiles) and hold -20.9 ps (descriptor broadcast), not yet routed
-or signed off. Every open item is listed with its figure in `signoff/pending`. The project's own checks ran on the final
-layouts of r09 and r10 (runs/r10_own_checks.rst), and scan on r13's tile. Flat timing failed there, as did the clamp
-and hand-off power-intent checks, which pass on r11's top after the flow fix.
+run r13, which rebuilt it from a clean checkout with `make signoff` and repeated r12 exactly. The last routed top is
+r15, on r13's tile (runs/r15_top_route.rst). Its sign-off runs read setup -31.2 ps (`lane_ld_ready` into the tiles),
+hold -20.5 ps (the descriptor broadcast into slice 4), one slew pin 3.7 ps over, VSS drop 2.83% and two M2 slivers
+missing from the GDS; its first whole sign-off run was stopped in drc, so r15 has no whole sign-off run yet. Every open
+item is listed with its figure in `signoff/pending`. The project's own checks ran on r15's layout, except where
+runs/r15_top_route.rst says otherwise.
 
 A whole `make signoff` from an empty build folder takes longer than the eight hours that a run may take on this machine: the tile part
-took 3 h 37 min in r13 (detailed routing 2 h 31 min); the top reached global route 2 h 8 min after its abstract in r14
-(12 threads), and r11's top took 1 h 26 min to route and about 1 h 25 min to sign off.
-It has not yet run through in one invocation.
+took 3 h 37 min in r13 (detailed routing 2 h 31 min); the top took 2 h 34 min from floorplan to global route and 1 h 40 min
+to route in r15 (12 threads), and the top's drc alone ran past an hour. It has not yet run through in one invocation.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
 | Core clock at SS | 943 ps | tile routed, sign-off: setup +15.1 ps (func), +5.41 ns (shift) | r12, a3452b2 |
-| | | top routed, sign-off: setup -87.1 ps (func, from `acc_vl[3]` to slice 0) | r11, 95a31c9 |
-| | | flat, both levels: setup -199.4 ps (func), -73.8 ps across the tile edge (`lane_ld_ready` into tile clock gates) | r10 own checks |
-| Hold at FF | no negative slack | tile routed, sign-off: +6.5 ps; top routed: -14.1 ps; flat: -21.8 ps (`lane_st_data` into the tiles) | r12, r11, r10 own checks |
+| | | top routed, sign-off: setup -31.2 ps (func, `lane_ld_ready[3]` into `u_tile_0`), -11.5 ps (vecoff) | r15, e1d1937 |
+| | | flat, both levels: setup -60.1 ps (func), all of it across the tile edge (`lane_ld_ready` into tile clock gates) | r15 own checks |
+| Hold at FF | no negative slack | tile routed, sign-off: +6.5 ps; top routed: -20.5 ps (descriptor broadcast into slice 4); flat: -26.9 ps (`lane_st_data` into the tiles) | r12, r15, r15 own checks |
 | Load and store rate | at least 506.88 bytes a cycle each way | 512 and 512 (bench run workload) | r12, a3452b2 |
 | Latency, every offset and width | fixed, at most 5 cycles | loads 5 to 5, stores 4 to 4 | r12, a3452b2 |
 | Tile size | about 26,000 cells | 36,016 synthesized at `LB_DEPTH` 2, 49,789 routed with hold and port buffers | r01, r12 |
-| Top size | about 12,000 cells | 19,006 synthesized, 4,688 of them clamps; 37,656 placed with port buffers and trees (r14: 37,670) | r11, 95a31c9; r14 |
+| Top size | about 12,000 cells | 19,006 synthesized, 4,688 of them clamps; 37,670 placed with port buffers and trees, 39,956 routed (3,956 um2, without taps and fill) | r11, 95a31c9; r15 |
 | Tile starting utilization | 52% | 52.0% at the floorplan, 65.2% routed | r03, r12 |
 | Tile outline | 2:1 | 142.7 x 72.6 um | r03, 00b8160 |
 | Channels between tiles | at most 10 um | 8.5 um | r06, 2e90e27 |
 | SLVT share | at most 32% at each level | 0.3% (tile, routed), 0% (top) | r12, r11 |
 | Routing layers | tile M1 to M6, top M1 to M7, M8 and M9 power | tile routed on M2 to M6, top on M2 to M7 | r12, r11 |
-| Static IR drop | tile 0.6%, top 1.8% (3% at 1.25 times the power) | tile 0.574% at 31.9 mW; top VDD and VDD_VEC pass, VSS 3.15%, open | r12, r11 |
+| Static IR drop | tile 0.6%, top 1.8% (3% at 1.25 times the power) | tile 0.574% at 31.9 mW; top VDD and VDD_VEC pass, VSS 2.83% at `u_tile_6`, open | r12, r15 |
 | DRC and LVS | no class of error beyond a stock block's | tile and top: 0 judged markers, LVS clean | r12, r11 |
 | Clock | tile clock-pin slew at most 60 ps at TT | tile 54.9 ps, port skew 36.9 ps, insertion 273 ps at SS | r12 |
 | Scan | every chain shifts | tile 4 chains, 1,848 cycles; top 34 chains, 2,236 cycles (`make check-scan`, `make check-scan-top`) | r09 and r13, r10 own checks |
-| Four-state reset | no control output unknown after reset | tile and top final netlists, 300 cycles (`make check-xprop`) | r10 own checks |
-| Isolation simulation | no unknown at top flops or north outputs | holds on the final tops of r10 and r11, 3,000 cycles (`make check-isolation`) | r10 own checks, r11 |
-| Clamp netlist check | every crossing through a clamp in the always-on strip | final r11 top: pass, 4,688 clamps (r10: 9 failures, from lane hold buffers off the lane band and a resized clamp) | r11, r10 own checks |
+| Four-state reset | no control output unknown after reset | tile and top final netlists, 300 cycles (`make check-xprop`) | r13 tile, r15 top |
+| Isolation simulation | no unknown at top flops or north outputs | holds on the final top of r15 (and r10, r11), 3,000 cycles (`make check-isolation`) | r15 |
+| Clamp netlist check | every crossing through a clamp in the always-on strip | final r15 top: pass, 4,688 clamps (r10: 9 failures, from lane hold buffers off the lane band and a resized clamp) | r15, r10 own checks |
 | Power intent | two domains, every tile output through its own clamp | synthesized netlists pass (`make check-upf`); the final r11 top passes the hand-off check (r10's failed on the same clamps and buffers) | r11, r10 own checks |
 | Coverage | 90% of lines and branches | top 99.1% and 96.9%, tile 100% and 99.2%, also in `make ci` | r11, r12 |
 | Mutants | 26 of 30, 14 of 20 in control | pass at both levels; the top's one survivor is proved equivalent by `make check-formal` | r11, r12 |
