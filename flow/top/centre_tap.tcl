@@ -2,8 +2,8 @@
 # The centre's tap stands behind a chain of clock buffers inside the centre
 # fence, in place of a column's trunk and pad stages. Its short hops time
 # differently from the strip's long trunk wires: in run r14 the centre tap
-# came 22 ps ahead of the column taps at FF on placement estimates and 99 ps
-# ahead on global routes, and the descriptor broadcast from the centre then
+# came 22 ps ahead of the column taps at FF on placement estimates and 54 ps
+# ahead on the final global routes, and the descriptor broadcast from the centre then
 # missed hold into slice 3 by 20.9 ps. Each call adds buffers ahead of the
 # tap so that its arrival best meets the column taps' mean at SS and at FF
 # together.
