@@ -115,3 +115,47 @@ runs/signoff.csv keeps r11's. What it had judged by then:
   bumps. Open.
 
 Final layout: 39,956 cells (3,956.3 um2) without taps, fill and decaps, counted on the final database by odb.
+
+Sign-off, second final layout
+-----------------------------
+
+``make top-final TOP_THREADS=8`` at 96455ba ran the ECO and final stages again on the same routed database (same 181
+flavour swaps, same extracted figures), then ``signoff run signoff/vlsu_top.toml -j 8 --only
+routing,lvs,slack,electrical,clocks,ir,levels --out build/signoff/vlsu_top_final2``. A run with ``--only`` is no
+sign-off, and drc, mutants and the rest were not run on this layout.
+
+- routing: pass (6 of 6). The router's patches are back.
+- lvs: the two missing M2 slivers are gone, so they were patch ends; the check failed only on its stale pending row,
+  which is removed.
+- slack and electrical: as on the first final layout.
+- clocks, ir, levels: CLOCKS_IR_LEVELS
+
+Own checks
+----------
+
+Run on the first final layout, whose netlist the second one shares (the ECO and final stages only kept the wires'
+patches):
+
+- ``make check-clamps CLAMP_DB=build/vlsu_top/9_final.odb``: pass, 4,688 clamps, 0 failures.
+- ``make check-isolation``: pass, 2,303 registers and 15 north-edge outputs known in each of 3,000 cycles with every
+  tile output unknown.
+- ``make check-xprop`` on both final netlists from the sign-off runs: pass, every control output known in each of 300
+  cycles after reset (tile r13, top r15).
+- ``make check-upf``: pass, 0 failures (synthesized netlists).
+- ``make check-flat``: 8 checks failed. Setup -60.1 ps at SS in func (``lane_ld_ready[3]`` into
+  ``u_tile_0/u_ld_deal.g_out[3].u_cg.u_icg/ENA``), -11.5 ps in vecoff; hold -26.9 ps at FF in func and -26.6 ps in
+  shift (``lane_st_data[4022]`` into ``u_tile_7``), -20.5 ps in vecoff. Hold inside each tile is 6.5 ps flat, as in
+  the tile's own run. r10 read -199.4 ps and -21.8 ps.
+- ``make check-scan-top``: timed out at its 3,300 s limit twice, beside the sign-off runs and flat timing. Both runs
+  printed exactly 1,981 shift cycles and nothing after (r10 shifted 2,236 cycles in 32 minutes on a quiet machine), so
+  the simulation may stall there rather than only run slowly; we have not yet found which. No verdict: a listed miss.
+- ``make check-measure`` and ``make handoff`` were not run: the first needs a whole sign-off run's report.
+
+Next
+----
+
+- A hold margin at global route that covers what extraction takes (about 20 ps on the descriptor broadcast), or a
+  routed ECO with hold buffers.
+- The tiles' clock lead after routing (213.6 to 260.2 ps at SS): balance the tile clock gates' branches on routed
+  parasitics, as the centre tap now is.
+- A whole sign-off run of the second final layout, with drc, which took over an hour here.

@@ -38,9 +38,9 @@ to route in r15 (12 threads), and the top's drc alone ran past an hour. It has n
 | SLVT share | at most 32% at each level | 0.3% (tile, routed), 0% (top) | r12, r11 |
 | Routing layers | tile M1 to M6, top M1 to M7, M8 and M9 power | tile routed on M2 to M6, top on M2 to M7 | r12, r11 |
 | Static IR drop | tile 0.6%, top 1.8% (3% at 1.25 times the power) | tile 0.574% at 31.9 mW; top VDD and VDD_VEC pass, VSS 2.83% at `u_tile_6`, open | r12, r15 |
-| DRC and LVS | no class of error beyond a stock block's | tile and top: 0 judged markers, LVS clean | r12, r11 |
+| DRC and LVS | no class of error beyond a stock block's | tile and top: 0 judged markers, LVS clean (r15's top: routing and lvs pass on its second final layout, drc not yet judged) | r12, r11, r15 |
 | Clock | tile clock-pin slew at most 60 ps at TT | tile 54.9 ps, port skew 36.9 ps, insertion 273 ps at SS | r12 |
-| Scan | every chain shifts | tile 4 chains, 1,848 cycles; top 34 chains, 2,236 cycles (`make check-scan`, `make check-scan-top`) | r09 and r13, r10 own checks |
+| Scan | every chain shifts | tile 4 chains, 1,848 cycles; top 34 chains, 2,236 cycles on r10 (`make check-scan`, `make check-scan-top`); on r15's top the simulation timed out twice at 3,300 s on a loaded machine, so no verdict | r09 and r13, r10 own checks, r15 |
 | Four-state reset | no control output unknown after reset | tile and top final netlists, 300 cycles (`make check-xprop`) | r13 tile, r15 top |
 | Isolation simulation | no unknown at top flops or north outputs | holds on the final top of r15 (and r10, r11), 3,000 cycles (`make check-isolation`) | r15 |
 | Clamp netlist check | every crossing through a clamp in the always-on strip | final r15 top: pass, 4,688 clamps (r10: 9 failures, from lane hold buffers off the lane band and a resized clamp) | r15, r10 own checks |
