@@ -128,7 +128,13 @@ sign-off, and drc, mutants and the rest were not run on this layout.
 - lvs: the two missing M2 slivers are gone, so they were patch ends; the check failed only on its stale pending row,
   which is removed.
 - slack and electrical: as on the first final layout.
-- clocks, ir, levels: CLOCKS_IR_LEVELS
+- ir: VSS 2.83% at ``u_tile_6``, as on the first final layout.
+- levels: nothing failed under its pending row (r11's tile was the cause, and r15 stands on r13's passing tile), so the
+  row is removed.
+- clocks: not judged. The clock audit at SS had not ended after 60 minutes in any of the three modes, after 1,000
+  STA-1010 warnings (no common period of ``clk`` and ``ring_clk``). The cause is not yet found; r11's audit ended.
+- The run's verdict: SIGNOFF FAIL (lvs and levels failed on their stale pending rows only; slack, electrical, ir and
+  clocks open).
 
 Own checks
 ----------

@@ -12,7 +12,8 @@ The design is not signed off. Both levels are routed to GDS. The tile is signed 
 run r13, which rebuilt it from a clean checkout with `make signoff` and repeated r12 exactly. The last routed top is
 r15, on r13's tile (runs/r15_top_route.rst). Its sign-off runs read setup -31.2 ps (`lane_ld_ready` into the tiles),
 hold -20.5 ps (the descriptor broadcast into slice 4), one slew pin 3.7 ps over, VSS drop 2.83% and two M2 slivers
-missing from the GDS; its first whole sign-off run was stopped in drc, so r15 has no whole sign-off run yet. Every open
+missing from the GDS (patch ends, fixed in its second final layout, where routing and lvs pass); the clock audit did not
+end within 60 minutes, and its first whole sign-off run was stopped in drc, so r15 has no whole sign-off run yet. Every open
 item is listed with its figure in `signoff/pending`. The project's own checks ran on r15's layout, except where
 runs/r15_top_route.rst says otherwise.
 
