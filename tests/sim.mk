@@ -37,12 +37,12 @@ check-scan: $(SIM_MODELS)
 	$(SIM_RUN) tests/sim/check_scan.py --level tile --db $(SCAN_TILE_DB) --report $(SCAN_TILE_REPORT) \
 	  --models $(SIM_MODELS) --work $(SIM_BUILD)/scan-tile
 
-# The eight tiles' gates make this Icarus run about half an hour long (2,236 shift
-# cycles; run r10 timed out at 1,200 s after 1,400 of them).
+# The eight tiles' gates make this Icarus run about 50 minutes long on a quiet
+# machine (run r15: 2,238 cycles in 2,983 s), and a quarter longer beside other runs.
 check-scan-top: $(SIM_MODELS)
-	$(SIM_RUN) tests/sim/check_scan.py --level top --db $(SCAN_TOP_DB) --tile-db $(SCAN_TILE_DB) \
+	timeout 6600 $(SIM_PYTHON) tests/sim/check_scan.py --level top --db $(SCAN_TOP_DB) --tile-db $(SCAN_TILE_DB) \
 	  --report $(SCAN_TOP_REPORT) --tile-report $(SCAN_TILE_REPORT) --models $(SIM_MODELS) --work $(SIM_BUILD)/scan-top \
-	  --timeout 3300
+	  --timeout 6000
 
 check-xprop: $(SIM_MODELS)
 	$(SIM_RUN) tests/sim/check_xprop.py --level tile --netlist $(XPROP_TILE_NETLIST) \

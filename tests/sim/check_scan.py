@@ -111,6 +111,8 @@ with open(pattern_path, "w") as file:
 # TESTBENCH
 # Shift at 10 ns with test_mode and scan_en high and every reset released.
 # scan_in changes at the falling edge, and scan_out is read at the next one.
+# Every line is flushed, because vvp writes its log in 4 KiB blocks and a run
+# that times out is killed with its last block unwritten.
 held = {"test_mode": 1, "scan_en": 1, "rst_n": 1, "ring_rst_n": 1, "pwr_vec_rst_n": 1}
 lines = ["`timescale 1ps/1ps", "module sim_bench;", "  integer cycle;",
          f"  reg [{chain_count - 1}:0] pattern [0:{cycles - 1}];"]
@@ -123,6 +125,7 @@ lines += ["",
           "      @(posedge clk);",
           "      @(negedge clk);",
           '      $display("OUT %0d %b", cycle, scan_out);',
+          "      $fflush;",
           "    end",
           f'    $display("SHIFTED %0d", {cycles});',
           "    $finish;",

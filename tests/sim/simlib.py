@@ -24,6 +24,11 @@ def run(command, timeout, log_path, environment=None):
             result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=timeout,
                                     env=dict(os.environ, **(environment or {})))
         except subprocess.TimeoutExpired:
+            log.flush()
+            with open(log_path) as partial:
+                last = partial.read().splitlines()[-1:]
+            if last:
+                print(f"last line: {last[0]}")
             fail(f"{command[0]} timed out after {timeout} s, see {log_path}")
         except OSError as error:
             fail(f"{command[0]} cannot run: {error}")
