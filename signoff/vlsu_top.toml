@@ -2,6 +2,10 @@
 # checked against the rebuilt copy below.
 include = ["signoff/vlsu_top.limits.toml", "signoff/vlsu_top_power.toml"]
 design = "design.json"
+# The clock audit queries every port bit against every endpoint (17,690 bits in
+# func), which took 35 to 40 minutes a mode on a quiet machine and passed the
+# default hour beside the other checks.
+patience = 3
 
 # The tile's views. An early run can take others with -D tile_views=DIR.
 [vars]

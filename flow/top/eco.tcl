@@ -1,12 +1,11 @@
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/centre_tap.tcl
 
 read_db $build/8_route.odb
 read_corners
 set ::clock_tree_built 1
-top_timing_setup $::env(TOP_SDC)
+top_timing_setup $::env(TOP_SDC_FUNC)
 set_propagated_clock [all_clocks]
-# test_mode is held in every sign-off mode (as in placement and routing).
-set_false_path -hold -from [get_ports test_mode]
 set block [ord::get_db_block]
 set db [ord::get_db]
 set reports $build/reports
@@ -27,9 +26,137 @@ exec openroad -no_init -no_splash -exit -threads $::env(TOP_THREADS) $build/8_3_
 file delete -force vlsu_top.totCap
 read_spef -corner ss $build/8_3_eco.spef
 read_spef -corner ff $build/8_3_eco.spef
+
+# Hold is judged on the flow's own constraints, with test_mode and scan_en
+# free, so that shift paths count too. test_mode is held in every sign-off mode.
+proc hold_constraints {} {
+  read_sdc $::env(TOP_SDC)
+  set_propagated_clock [all_clocks]
+  set_false_path -hold -from [get_ports test_mode]
+}
+
+proc setup_constraints {} {
+  read_sdc $::env(TOP_SDC_FUNC)
+  set_propagated_clock [all_clocks]
+}
+
 set setup_before [sta::worst_slack -corner ss -max]
+hold_constraints
 set hold_before [sta::worst_slack -corner ff -min]
-puts [format "eco: before, setup WNS %.1f ps (SS), hold WNS %.1f ps (FF), flow constraints" $setup_before $hold_before]
+puts [format "eco: before, setup WNS %.1f ps (SS, func), hold WNS %.1f ps (FF), extracted" $setup_before $hold_before]
+
+# ROUTING STATE
+# Every cell that is not touched below keeps its place and its wires.
+set_global_routing_layer_adjustment $::env(TOP_SIGNAL_LAYERS) $::env(TOP_LAYER_ADJUST)
+foreach layer $::env(TOP_LOW_LAYERS) {
+  set_global_routing_layer_adjustment $layer $::env(TOP_LOW_LAYER_ADJUST)
+}
+global_route -start_incremental
+set original [dict create]
+foreach inst [$block getInsts] {
+  dict set original [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# TILE CLOCK STAGES
+# Each tile's clk pin hangs on its column's trunk beside the pad chain of the
+# column's registers. On the routed wires (run r15) the tiles' pins spread over
+# 47 ps at SS, against 3 ps after the tree, and the lane inputs into the early
+# tiles missed setup at the tile's clock-gate enables (-30.7 ps into u_tile_0)
+# while the late tiles' data inputs missed hold. Clock buffers between a
+# tile's tap and its clock gate move the tile later, by the stage count that
+# best balances setup into and out of the tile. A tile's hold into its inputs
+# may fall to the floor below, since the hold buffers that follow mend that.
+# The tap's own input net keeps its extracted wires.
+proc worst_slack_of {args} {
+  set paths [find_timing_paths {*}$args -group_path_count 1]
+  if {[llength $paths] == 0} {
+    return 1e6
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+proc add_clock_stages {driver_pin name count} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(TOP_CLOCK_BUFFER)]
+  set driver [$block findInst [lindex [split $driver_pin /] 0]]
+  set net [[$driver findITerm [lindex [split $driver_pin /] 1]] getNet]
+  lassign [$driver getLocation] x y
+  set loads [lmap iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set iterm
+  }]
+  for {set i 0} {$i < $count} {incr i} {
+    set stage [odb::dbInst_create $block $master ${name}_$i]
+    set next [odb::dbNet_create $block ${name}_${i}_net]
+    $next setSigType CLOCK
+    [$stage findITerm A] connect $net
+    [$stage findITerm Y] connect $next
+    $stage setLocation $x $y
+    $stage setPlacementStatus PLACED
+    set net $next
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+set tile_hold_floor -8.0
+set tile_max_stages 4
+setup_constraints
+foreach corner {ss ff} {
+  mean_clock_arrival clk $corner
+}
+set tile_stages {}
+for {set g 0} {$g < 8} {incr g} {
+  foreach corner {ss ff} {
+    dict set stage_delay $corner [expr {([tap_arrival clk_pad_${g}_11/A $corner] - [tap_arrival clk_pad_${g}_0/A $corner]) / 11.0}]
+  }
+  set inputs [get_pins -of_objects [get_cells u_tile_$g] -filter "direction == input"]
+  set in_setup [worst_slack_of -to $inputs -path_delay max -scenes ss]
+  set out_setup [worst_slack_of -from [get_cells u_tile_$g] -path_delay max -scenes ss]
+  set in_hold [worst_slack_of -to $inputs -path_delay min -scenes ff]
+  set best 0
+  set best_slack [expr {min($in_setup, $out_setup)}]
+  for {set n 1} {$n <= $tile_max_stages} {incr n} {
+    if {$in_hold - $n * [dict get $stage_delay ff] < $tile_hold_floor} {
+      break
+    }
+    set slack [expr {min($in_setup + $n * [dict get $stage_delay ss], $out_setup - $n * [dict get $stage_delay ss])}]
+    if {$slack > $best_slack} {
+      set best $n
+      set best_slack $slack
+    }
+  }
+  puts [format "eco: u_tile_%d setup in %.1f, out %.1f ps (SS), hold in %.1f ps (FF), stages of %.1f and %.1f ps; %+d stages" \
+    $g $in_setup $out_setup $in_hold [dict get $stage_delay ss] [dict get $stage_delay ff] $best]
+  lappend tile_stages $best
+}
+for {set g 0} {$g < 8} {incr g} {
+  add_clock_stages clk_tile_tap_$g/Y clk_tile_pad_$g [lindex $tile_stages $g]
+}
+
+# CENTRE TAP ON THE EXTRACTED WIRES
+# Run r15's descriptor broadcast from the centre missed hold into slice 4 by
+# 20.5 ps at FF once extracted: the centre tap led column 4's tap by 30 ps.
+set centre_stages [balance_centre_tap "eco, extracted"]
+puts "eco: [join_fences] clock stages joined their fences"
+puts "eco: [connect_supplies] clock stages connected to their supplies"
+
+# HOLD BUFFERS
+# dont_touch on the clamps stops the resizer from buffering their enable nets
+# (RSZ-3006), so they are free while repair runs.
+hold_constraints
+unset_dont_touch [get_cells $::env(TOP_CLAMP_CELLS)]
+repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN) -setup_margin $::env(TOP_SETUP_MARGIN)
+puts "eco: [restore_clamps] clamps back to their own cells"
+set clamps [get_cells $::env(TOP_CLAMP_CELLS)]
+if {[llength $clamps] != 4688} {
+  error "[llength $clamps] clamps after repair, 4688 expected"
+}
+set_dont_touch $clamps
+puts "eco: [join_fences] hold buffers joined their fences"
+puts "eco: [connect_supplies] hold buffers connected to their supplies"
 
 # HOLD BY FLAVOUR
 # An LVT cell on a path that misses hold takes the RVT cell of the same
@@ -92,10 +219,84 @@ for {set pass 1} {$pass <= $::env(TOP_ECO_PASSES)} {incr pass} {
     break
   }
 }
-set setup_after [sta::worst_slack -corner ss -max]
 set hold_after [sta::worst_slack -corner ff -min]
+setup_constraints
+set setup_after [sta::worst_slack -corner ss -max]
 puts "eco: $swapped cells made slower, [dict size $kept] left for their setup slack under $guard ps"
-puts [format "eco: after, setup WNS %.1f ps (SS), hold WNS %.1f ps (FF), flow constraints" $setup_after $hold_after]
+puts [format "eco: after the edits, setup WNS %.1f ps (SS, func), hold WNS %.1f ps (FF), new nets unextracted" \
+  $setup_after $hold_after]
+
+# LEGALIZE
+# Only new and resized cells move, so that every other cell keeps its wires.
+# A flavour twin has the same footprint and pins.
+proc kept_in_place {inst original} {
+  set name [$inst getName]
+  if {![dict exists $original $name]} {
+    return 0
+  }
+  lassign [dict get $original $name] master location orient
+  if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+    return 0
+  }
+  set now [[$inst getMaster] getName]
+  if {$now eq $master} {
+    return 1
+  }
+  return [expr {[regexp {^(.*_ASAP7_75t)_[LR]$} $master -> stem] && [regexp {^(.*_ASAP7_75t)_[LR]$} $now -> twin] \
+    && $stem eq $twin}]
+}
+
+set locked 0
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [kept_in_place $inst $original]} {
+    $inst setPlacementStatus LOCKED
+    incr locked
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+puts "eco: [expr {[llength [$block getInsts]] - [dict size $original]}] cells added, $locked cells locked while new and resized cells were legalized"
+
+# ROUTE
+# The wires of every net on a new, moved or resized cell go, and the router
+# routes them again.
+set touched 0
+set seen [dict create]
+foreach inst [$block getInsts] {
+  if {[kept_in_place $inst $original]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr touched
+    }
+  }
+}
+puts "eco: wires of $touched nets removed for routing"
+global_route -end_incremental
+file delete -force $reports/eco_route_drc.rpt
+detailed_route -output_drc $reports/eco_route_drc.rpt -droute_end_iter $::env(TOP_DETAIL_ROUTE_ITERATIONS) -verbose 1
+check_antennas -report_file $reports/eco_route_antennas.txt
+if {![design_is_routed]} {
+  error "eco: some nets are not routed"
+}
+set markers 0
+if {[file exists $reports/eco_route_drc.rpt]} {
+  set file [open $reports/eco_route_drc.rpt]
+  set markers [llength [regexp -all -inline -line {^violation type} [read $file]]]
+  close $file
+}
+puts "eco: $markers router markers after the ECO route"
 
 # REPORTS
 report_checks -corner ff -path_delay min -group_path_count 5 -fields {fanout cap slew} -digits 1 \
