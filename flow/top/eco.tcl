@@ -40,10 +40,11 @@ proc setup_constraints {} {
   set_propagated_clock [all_clocks]
 }
 
+setup_constraints
 set setup_before [sta::worst_slack -corner ss -max]
 hold_constraints
-set hold_before [sta::worst_slack -corner ff -min]
-puts [format "eco: before, setup WNS %.1f ps (SS, func), hold WNS %.1f ps (FF), extracted" $setup_before $hold_before]
+set hold_before [sta::worst_slack -min]
+puts [format "eco: before, setup WNS %.1f ps (SS, func), hold WNS %.1f ps, extracted" $setup_before $hold_before]
 
 # ROUTING STATE
 # Every cell that is not touched below keeps its place and its wires.
@@ -101,7 +102,7 @@ proc add_clock_stages {driver_pin name count} {
   }
 }
 
-set tile_hold_floor -8.0
+set tile_hold_floor -10.0
 set tile_max_stages 4
 setup_constraints
 foreach corner {ss ff} {
@@ -158,72 +159,10 @@ set_dont_touch $clamps
 puts "eco: [join_fences] hold buffers joined their fences"
 puts "eco: [connect_supplies] hold buffers connected to their supplies"
 
-# HOLD BY FLAVOUR
-# An LVT cell on a path that misses hold takes the RVT cell of the same
-# footprint, which is slower, so the routed wires serve as they are. A cell
-# whose worst setup path at SS has less than the guard stays as it is. The
-# launching flop counts too: on a direct scan hop it is the only cell.
-proc setup_slack {pin} {
-  set ends [find_timing_paths -through $pin -path_delay max -scenes ss]
-  if {[llength $ends] == 0} {
-    return 1e6
-  }
-  return [get_property [lindex $ends 0] slack]
-}
-
-set margin $::env(TOP_ECO_HOLD_MARGIN)
-set guard $::env(TOP_ECO_SETUP_GUARD)
-set swapped 0
-set kept [dict create]
-for {set pass 1} {$pass <= $::env(TOP_ECO_PASSES)} {incr pass} {
-  # Pins first: a timing update during the swaps invalidates the paths.
-  set ends [find_timing_paths -path_delay min -scenes ff -group_path_count 1000 -endpoint_path_count 1 \
-    -slack_max $margin]
-  set end_count [llength $ends]
-  set candidates [dict create]
-  foreach end $ends {
-    foreach point [get_property $end points] {
-      set pin [get_property $point pin]
-      if {[get_property $pin direction] ne "output" || [string first / [get_full_name $pin]] < 0} {
-        continue
-      }
-      dict set candidates [get_full_name $pin] $pin
-    }
-  }
-  set ends {}
-  set count 0
-  foreach pin [dict values $candidates] {
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    set master [$inst getMaster]
-    if {[$master isBlock] || [string match ICG* [$master getName]] || [$inst isDoNotTouch]} {
-      continue
-    }
-    if {![regexp {^(.*_ASAP7_75t)_L$} [$master getName] -> stem]} {
-      continue
-    }
-    set slower [$db findMaster ${stem}_R]
-    if {$slower eq "NULL"} {
-      continue
-    }
-    if {[setup_slack $pin] < $guard} {
-      dict set kept [$inst getName] 1
-      continue
-    }
-    $inst swapMaster $slower
-    incr count
-  }
-  incr swapped $count
-  puts [format "eco: hold pass %d, %d endpoints under %s ps, %d cells made slower, hold WNS %.1f ps" \
-    $pass $end_count $margin $count [sta::worst_slack -corner ff -min]]
-  if {$count == 0} {
-    break
-  }
-}
-set hold_after [sta::worst_slack -corner ff -min]
+set hold_after [sta::worst_slack -min]
 setup_constraints
 set setup_after [sta::worst_slack -corner ss -max]
-puts "eco: $swapped cells made slower, [dict size $kept] left for their setup slack under $guard ps"
-puts [format "eco: after the edits, setup WNS %.1f ps (SS, func), hold WNS %.1f ps (FF), new nets unextracted" \
+puts [format "eco: after the edits, setup WNS %.1f ps (SS, func), hold WNS %.1f ps, new nets unextracted" \
   $setup_after $hold_after]
 
 # LEGALIZE
@@ -298,14 +237,155 @@ if {[file exists $reports/eco_route_drc.rpt]} {
 }
 puts "eco: $markers router markers after the ECO route"
 
+# EXTRACTION OF THE ECO ROUTE
+# The routed database goes to a session of its own for extraction, and this
+# session keeps the router's patches.
+write_db $build/8_3_eco_routed.odb
+set script [open $build/8_3_extract_routed.tcl w]
+puts $script "read_db $build/8_3_eco_routed.odb"
+puts $script "define_process_corner -ext_model_index 0 X"
+puts $script "extract_parasitics -ext_model_file $::env(TOP_PLATFORM)/rcx_patterns.rules"
+puts $script "write_spef $build/8_3_eco_routed.spef"
+close $script
+exec openroad -no_init -no_splash -exit -threads $::env(TOP_THREADS) $build/8_3_extract_routed.tcl >@ stdout 2>@ stderr
+file delete -force vlsu_top.totCap
+read_spef -corner ss $build/8_3_eco_routed.spef
+read_spef -corner ff $build/8_3_eco_routed.spef
+setup_constraints
+set setup_routed [sta::worst_slack -corner ss -max]
+hold_constraints
+set hold_routed [sta::worst_slack -min]
+puts [format "eco: routed and extracted, setup WNS %.1f ps (SS, func), hold WNS %.1f ps" $setup_routed $hold_routed]
+
+# FLAVOURS ON THE ROUTED WIRES
+# LVT and RVT twins share footprint and pins, so a swap needs no new wires. On
+# run r16's routed ECO the last misses were a few picoseconds each: setup into
+# u_tile_4 and out to mem_st_mask, one slew pin, and hold from the centre into
+# slice 4 after the route. A cell on a setup miss or driving a slew miss goes
+# from RVT to LVT while hold through it keeps the guard, and a cell on a hold
+# miss goes from LVT to RVT while setup through it keeps the guard. Hold counts
+# at both corners, on the flow's own constraints.
+proc worst_through {pin delay} {
+  set paths [find_timing_paths -through $pin -path_delay $delay]
+  if {[llength $paths] == 0} {
+    return 1e6
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+proc output_pins {ends} {
+  set pins [dict create]
+  foreach end $ends {
+    foreach point [get_property $end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] eq "output" && [string first / [get_full_name $pin]] >= 0} {
+        dict set pins [get_full_name $pin] $pin
+      }
+    }
+  }
+  return [dict values $pins]
+}
+
+proc swappable {pin from to} {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match ICG* [$master getName]] || [$inst isDoNotTouch]} {
+    return NULL
+  }
+  if {![regexp "^(.*_ASAP7_75t)_$from\$" [$master getName] -> stem]} {
+    return NULL
+  }
+  return [[ord::get_db] findMaster ${stem}_$to]
+}
+
+set setup_margin 2.0
+set hold_guard 10.0
+set faster 0
+for {set pass 1} {$pass <= $::env(TOP_ECO_PASSES)} {incr pass} {
+  setup_constraints
+  set ends [find_timing_paths -path_delay max -scenes ss -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $setup_margin]
+  set end_count [llength $ends]
+  set pins [output_pins $ends]
+  set ends {}
+  report_check_types -max_slew -violators -digits 1 > $reports/eco_slew.rpt
+  set file [open $reports/eco_slew.rpt]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+} $line -> name]} {
+      if {[catch {get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"} drivers]} {
+        puts "eco: no driver found for the slew pin $name"
+        continue
+      }
+      lappend pins {*}$drivers
+    }
+  }
+  close $file
+  hold_constraints
+  set count 0
+  foreach pin $pins {
+    set master [swappable $pin R L]
+    if {$master eq "NULL" || [worst_through $pin min] < $hold_guard} {
+      continue
+    }
+    [sta::sta_to_db_inst [$pin instance]] swapMaster $master
+    incr count
+  }
+  incr faster $count
+  puts [format "eco: setup pass %d, %d endpoints under %.1f ps, %d cells made faster" $pass $end_count $setup_margin $count]
+  if {$count == 0} {
+    break
+  }
+}
+
+set margin $::env(TOP_ECO_HOLD_MARGIN)
+set guard $::env(TOP_ECO_SETUP_GUARD)
+set slower 0
+set kept [dict create]
+hold_constraints
+for {set pass 1} {$pass <= $::env(TOP_ECO_PASSES)} {incr pass} {
+  set ends [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin]
+  set end_count [llength $ends]
+  set pins [output_pins $ends]
+  set ends {}
+  set count 0
+  foreach pin $pins {
+    set master [swappable $pin L R]
+    if {$master eq "NULL"} {
+      continue
+    }
+    if {[worst_through $pin max] < $guard} {
+      dict set kept [get_full_name [$pin instance]] 1
+      continue
+    }
+    [sta::sta_to_db_inst [$pin instance]] swapMaster $master
+    incr count
+  }
+  incr slower $count
+  puts [format "eco: hold pass %d, %d endpoints under %s ps, %d cells made slower, hold WNS %.1f ps" \
+    $pass $end_count $margin $count [sta::worst_slack -min]]
+  if {$count == 0} {
+    break
+  }
+}
+set hold_final [sta::worst_slack -min]
+setup_constraints
+set setup_final [sta::worst_slack -corner ss -max]
+puts "eco: $faster cells made faster, $slower made slower, [dict size $kept] left for their setup slack under $guard ps"
+puts [format "eco: final, setup WNS %.1f ps (SS, func), hold WNS %.1f ps, extracted" $setup_final $hold_final]
+
 # REPORTS
-report_checks -corner ff -path_delay min -group_path_count 5 -fields {fanout cap slew} -digits 1 \
-  > $reports/eco_hold.rpt
+report_checks -corner ss -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1 \
+  > $reports/eco_setup.rpt
+hold_constraints
+report_checks -path_delay min -group_path_count 5 -fields {fanout cap slew} -digits 1 > $reports/eco_hold.rpt
 set summary [open $reports/eco_summary.txt w]
-puts $summary [format "before: setup WNS %.1f ps (SS), hold WNS %.1f ps (FF), extracted, flow constraints" \
-  $setup_before $hold_before]
-puts $summary [format "after: setup WNS %.1f ps (SS), hold WNS %.1f ps (FF), %d cells LVT to RVT" \
-  $setup_after $hold_after $swapped]
+puts $summary [format "before: setup WNS %.1f ps (SS, func), hold WNS %.1f ps, extracted" $setup_before $hold_before]
+puts $summary "clock stages: [join $tile_stages { }] at u_tile_0 to u_tile_7, $centre_stages at the centre tap"
+puts $summary [format "edits: setup WNS %.1f ps (SS, func), hold WNS %.1f ps, new nets unextracted" $setup_after $hold_after]
+puts $summary "router markers after the ECO route: $markers"
+puts $summary [format "routed: setup WNS %.1f ps (SS, func), hold WNS %.1f ps, extracted" $setup_routed $hold_routed]
+puts $summary [format "final: setup WNS %.1f ps (SS, func), hold WNS %.1f ps, extracted, %d cells RVT to LVT, %d LVT to RVT" \
+  $setup_final $hold_final $faster $slower]
 close $summary
 
 write_db $build/8_eco.odb
