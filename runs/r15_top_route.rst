@@ -155,6 +155,9 @@ patches):
 - ``make check-scan-top``: timed out at its 3,300 s limit twice, beside the sign-off runs and flat timing. Both runs
   printed exactly 1,981 shift cycles and nothing after (r10 shifted 2,236 cycles in 32 minutes on a quiet machine), so
   the simulation may stall there rather than only run slowly; we have not yet found which. No verdict: a listed miss.
+  Later finding: it does not stall. The same compiled simulation, run again on a quiet machine with each line written
+  out, shifted all 2,238 cycles in 2,983 s, and a copy of the check's result logic passed its output. vvp had written
+  its log in 4 KiB blocks, and the time-out killed it with the last block unwritten (d47cd3a flushes each line).
 - ``make check-measure`` and ``make handoff`` were not run: the first needs a whole sign-off run's report.
 
 Next

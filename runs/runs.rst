@@ -194,3 +194,25 @@ both on global-route parasitics with ideal clocks until a clock tree exists. Ove
      - 0 router markers
      - 39,956
      - 3,956
+   * - :doc:`r16_top_eco`
+     - dea512d
+     - top
+     - GDS, routed ECO on r15's route, sign-off in parts
+     - -5.6 (sign-off)
+     - -5.6 (sign-off, func)
+     - -6.4
+     - 0
+     - 0 router markers, drc pass
+     - 40,272
+     - 3,982
+   * - :doc:`r17_top_eco`
+     - fa3e3d3
+     - top
+     - GDS, routed ECO with flavours, sign-off in parts
+     - pass (sign-off)
+     - 0
+     - -1.3
+     - 0
+     - 0 router markers, drc not judged
+     - 40,311
+     - 3,985

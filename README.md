@@ -6,45 +6,47 @@ elements to four 128-bit lane ports, and take the reverse path for stores. A top
 beat streams and holds the configuration ring, the power sequencer and the isolation clamps of the switchable tile supply
 VDD_VEC. The kit is ASAP7 and the core clock is 943 ps at SS.
 
-![Routed top, eight tiles under the always-on strip](runs/r15_top_route.png)
+![Routed top, eight tiles under the always-on strip](runs/r17_top_eco.png)
 
 The design is not signed off. Both levels are routed to GDS. The tile is signed off (SIGNOFF PASS): run r12, and
 run r13, which rebuilt it from a clean checkout with `make signoff` and repeated r12 exactly. The last routed top is
-r15, on r13's tile (runs/r15_top_route.rst). Its sign-off runs read setup -31.2 ps (`lane_ld_ready` into the tiles),
-hold -20.5 ps (the descriptor broadcast into slice 4), one slew pin 3.7 ps over, VSS drop 2.83% and two M2 slivers
-missing from the GDS (patch ends, fixed in its second final layout, where routing and lvs pass); the clock audit did not
-end within 60 minutes, and its first whole sign-off run was stopped in drc, so r15 has no whole sign-off run yet. Every open
-item is listed with its figure in `signoff/pending`. The project's own checks ran on r15's layout, except where
-runs/r15_top_route.rst says otherwise.
+r17 (runs/r17_top_eco.rst): r15's route on r13's tile, with a routed ECO stage that adds clock stages ahead of the tiles,
+balances the centre tap, buffers hold and swaps flavours on the extracted ECO route. Its sign-off checks, run in parts,
+pass setup in every mode, electrical, lvs and routing; hold misses by 1.3 ps (19 endpoints into `u_tile_2`) and VSS
+drop reads 2.83% against 1.8%. The clock audit passed on r16, the run before, and was not run on r17. No whole sign-off
+run has been made of the top yet. Every open item is listed with its figure in `signoff/pending`, and the own checks
+that ran on r17 are listed in its record.
 
 A whole `make signoff` from an empty build folder takes longer than the eight hours that a run may take on this machine: the tile part
 took 3 h 37 min in r13 (detailed routing 2 h 31 min); the top took 2 h 34 min from floorplan to global route and 1 h 40 min
-to route in r15 (12 threads), and the top's drc alone ran past an hour. It has not yet run through in one invocation.
+to route in r15 (12 threads) and 2 h 21 min for the routed ECO and final stages in r17 (8 threads). Of the top's sign-off,
+drc took 49 minutes at `-j 7` and the clock audit 2 h 17 min beside other runs (r16). It has not yet run through in one
+invocation.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
 | Core clock at SS | 943 ps | tile routed, sign-off: setup +15.1 ps (func), +5.41 ns (shift) | r12, a3452b2 |
-| | | top routed, sign-off: setup -31.2 ps (func, `lane_ld_ready[3]` into `u_tile_0`), -11.5 ps (vecoff) | r15, e1d1937 |
-| | | flat, both levels: setup -60.1 ps (func), all of it across the tile edge (`lane_ld_ready` into tile clock gates) | r15 own checks |
-| Hold at FF | no negative slack | tile routed, sign-off: +6.5 ps; top routed: -20.5 ps (descriptor broadcast into slice 4); flat: -26.9 ps (`lane_st_data` into the tiles) | r12, r15, r15 own checks |
+| | | top routed, sign-off: setup passes in func, vecoff and shift (r15: -31.2 ps, `lane_ld_ready[3]` into `u_tile_0`) | r17, fa3e3d3 |
+| | | flat, both levels: setup -55.7 ps (func), all of it across the tile edge (`lane_ld_ready` into the tiles' clock gates), where the tile's views read a pass | r17 own checks |
+| Hold at FF | no negative slack | tile routed, sign-off: +6.5 ps; top routed: -1.3 ps in func (`lane_st_data` into `u_tile_2`, 19 endpoints), -0.8 ps in shift; flat: -4.8 ps in func, -5.1 ps in shift (`lane_ld_ready` into `u_tile_7`) | r12, r17, r17 own checks |
 | Load and store rate | at least 506.88 bytes a cycle each way | 512 and 512 (bench run workload) | r12, a3452b2 |
 | Latency, every offset and width | fixed, at most 5 cycles | loads 5 to 5, stores 4 to 4 | r12, a3452b2 |
 | Tile size | about 26,000 cells | 36,016 synthesized at `LB_DEPTH` 2, 49,789 routed with hold and port buffers | r01, r12 |
-| Top size | about 12,000 cells | 19,006 synthesized, 4,688 of them clamps; 37,670 placed with port buffers and trees, 39,956 routed (3,956 um2, without taps and fill) | r11, 95a31c9; r15 |
+| Top size | about 12,000 cells | 19,006 synthesized, 4,688 of them clamps; 37,670 placed with port buffers and trees, 39,956 routed, 40,311 after the routed ECO (3,985 um2, without taps and fill) | r11, 95a31c9; r15, r17 |
 | Tile starting utilization | 52% | 52.0% at the floorplan, 65.2% routed | r03, r12 |
 | Tile outline | 2:1 | 142.7 x 72.6 um | r03, 00b8160 |
 | Channels between tiles | at most 10 um | 8.5 um | r06, 2e90e27 |
 | SLVT share | at most 32% at each level | 0.3% (tile, routed), 0% (top) | r12, r11 |
 | Routing layers | tile M1 to M6, top M1 to M7, M8 and M9 power | tile routed on M2 to M6, top on M2 to M7 | r12, r11 |
-| Static IR drop | tile 0.6%, top 1.8% (3% at 1.25 times the power) | tile 0.574% at 31.9 mW; top VDD and VDD_VEC pass, VSS 2.83% at `u_tile_6`, open | r12, r15 |
-| DRC and LVS | no class of error beyond a stock block's | tile and top: 0 judged markers, LVS clean (r15's top: routing and lvs pass on its second final layout, drc not yet judged) | r12, r11, r15 |
-| Clock | tile clock-pin slew at most 60 ps at TT | tile 54.9 ps, port skew 36.9 ps, insertion 273 ps at SS | r12 |
-| Scan | every chain shifts | tile 4 chains, 1,848 cycles; top 34 chains, 2,236 cycles on r10 (`make check-scan`, `make check-scan-top`); on r15's top the simulation timed out twice at 3,300 s on a loaded machine, so no verdict | r09 and r13, r10 own checks, r15 |
-| Four-state reset | no control output unknown after reset | tile and top final netlists, 300 cycles (`make check-xprop`) | r13 tile, r15 top |
-| Isolation simulation | no unknown at top flops or north outputs | holds on the final top of r15 (and r10, r11), 3,000 cycles (`make check-isolation`) | r15 |
-| Clamp netlist check | every crossing through a clamp in the always-on strip | final r15 top: pass, 4,688 clamps (r10: 9 failures, from lane hold buffers off the lane band and a resized clamp) | r15, r10 own checks |
+| Static IR drop | tile 0.6%, top 1.8% (3% at 1.25 times the power) | tile 0.574% at 31.9 mW; top VDD and VDD_VEC pass, VSS 2.83% at `u_tile_6`, open | r12, r17 |
+| DRC and LVS | no class of error beyond a stock block's | tile and top: 0 judged markers, LVS clean (top: drc passes on r16's 325 sampled windows (r17 not judged); routing and lvs pass on r17) | r12, r16, r17 |
+| Clock | tile clock-pin slew at most 60 ps at TT | tile 54.9 ps, port skew 36.9 ps, insertion 273 ps at SS; top: clock slew 26.8 ps, port skew 44.7 ps (limit 47.2), insertion 660 ps at SS | r12, r16 |
+| Scan | every chain shifts | tile 4 chains, 1,848 cycles; top 34 chains, 2,236 cycles on r10 (`make check-scan`, `make check-scan-top`); r15 shifted all 2,238 cycles in 2,983 s on a quiet machine, read by a copy of the check's own result logic, not by the check itself | r09 and r13, r10 own checks, r15 |
+| Four-state reset | no control output unknown after reset | tile and top final netlists, 300 cycles (`make check-xprop`) | r13 tile, r17 top |
+| Isolation simulation | no unknown at top flops or north outputs | holds on the final top of r17 (and r10, r11, r15): 2,303 registers and 15 north-edge outputs known in each of 3,000 cycles (`make check-isolation`) | r17 |
+| Clamp netlist check | every crossing through a clamp in the always-on strip | final r16 and r17 tops: pass, 4,688 clamps (r10: 9 failures, from lane hold buffers off the lane band and a resized clamp) | r17, r10 own checks |
 | Power intent | two domains, every tile output through its own clamp | synthesized netlists pass (`make check-upf`); the final r11 top passes the hand-off check (r10's failed on the same clamps and buffers) | r11, r10 own checks |
 | Coverage | 90% of lines and branches | top 99.1% and 96.9%, tile 100% and 99.2%, also in `make ci` | r11, r12 |
 | Mutants | 26 of 30, 14 of 20 in control | pass at both levels; the top's one survivor is proved equivalent by `make check-formal` | r11, r12 |
