@@ -91,7 +91,7 @@ sign-off. Clocks were judged on r16 only (see below), since the audit took 2 h 1
    * - drc
      - not judged
      - pass (325 of 1,625 windows)
-     - not judged (run in progress at this record)
+     - pass (325 of 1,625 windows, 47 minutes at ``-j 6``)
 
 - Hold: ``u_tile_2``'s third stage left its ``lane_st_data`` inputs at -8.5 ps before the buffers. The buffers were
   placed with a 3 ps margin on estimates for the new nets, and once routed the last of them were a picosecond short,
@@ -113,7 +113,8 @@ Own checks on r17
   clock-gate enables about 56 ps more kindly than the tile's own netlist with its derates does. This is a weakness of the
   views, listed here; sign-off judges by the views as the limits say.
 - ``make check-upf``: pass on r16 (the synthesized netlists, which r17 shares).
-- ``make check-scan-top``: running at this record, no verdict yet.
+- ``make check-scan-top SCAN_TOP_DB=build/vlsu_top/9_final.odb``: SCAN PASS, 34 chains, 2,238 shift cycles in 2,940 s
+  beside the sign-off runs, under the new 6,000 s limit.
 
 Open, and next
 --------------

@@ -213,6 +213,6 @@ both on global-route parasitics with ideal clocks until a clock tree exists. Ove
      - 0
      - -1.3
      - 0
-     - 0 router markers, drc not judged
+     - 0 router markers, drc pass
      - 40,311
      - 3,985
