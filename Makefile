@@ -12,6 +12,7 @@ include tests/upf/upf.mk
 include flow/handoff.mk
 include tests/flat.mk
 include tests/formal.mk
+include tests/ir.mk
 
 .PHONY: help ci ci-function ci-flow ci-early ci-floorplan ci-sim signoff signoff-tile signoff-tile-run signoff-top \
   signoff-top-run signoff-scan signoff-checks
