@@ -98,6 +98,8 @@ signoff-checks: signoff-tile-run signoff-top-run signoff-scan
 	$(call signoff_step,$(MAKE) check-clamps CLAMP_DB=$(TOP_BUILD)/9_final.odb,check-clamps)
 	$(call signoff_step,$(MAKE) check-flat FLAT_TILE_OUT=$(TILE_SIGNOFF) FLAT_TOP_OUT=$(TOP_SIGNOFF),check-flat)
 	$(call signoff_step,$(MAKE) check-measure FLAT_TILE_OUT=$(TILE_SIGNOFF) FLAT_TOP_OUT=$(TOP_SIGNOFF),check-measure)
+	$(call signoff_step,$(MAKE) check-ir-spread IR_TILE_OUT=$(TILE_SIGNOFF) IR_TOP_OUT=$(TOP_SIGNOFF),check-ir-spread)
 	$(call signoff_step,$(MAKE) check-upf,check-upf)
 	$(call signoff_step,$(MAKE) handoff,handoff)
 	$(call signoff_step,$(MAKE) check-clamps-cases check-sim-cases check-flat-cases,bad-input cases)
+	$(call signoff_step,$(MAKE) check-ir-spread-cases IR_TILE_OUT=$(TILE_SIGNOFF) IR_TOP_OUT=$(TOP_SIGNOFF),ir bad-input cases)

@@ -116,6 +116,7 @@ TOP_SETUP_MARGIN ?= 10
 TOP_ECO_HOLD_MARGIN ?= 3
 TOP_ECO_SETUP_GUARD ?= 40
 TOP_ECO_PASSES ?= 4
+TOP_HOLD_TOUCH_MARGIN ?= 4
 
 # Fill and GDS. The tile brings SLVT cells, so the GDS reads that flavour too.
 TOP_TILE_GDS ?= build/vlsu_tile/8_final.gds
@@ -167,7 +168,7 @@ TOP_ENV = TOP_BUILD='$(TOP_BUILD)' TOP_SDC='$(TOP_SDC)' TOP_SDC_FUNC='$(TOP_SDC_
   TOP_CLOCK_CLUSTER_DIAMETER='$(TOP_CLOCK_CLUSTER_DIAMETER)' TOP_TILE_INSERTION_PS='$(TOP_TILE_INSERTION_PS)' TOP_CLOCK_PAD_STAGES='$(TOP_CLOCK_PAD_STAGES)' \
   TOP_ROUTE_ITERATIONS='$(TOP_ROUTE_ITERATIONS)' TOP_DETAIL_ROUTE_ITERATIONS='$(TOP_DETAIL_ROUTE_ITERATIONS)' \
   TOP_SLEW_MARGIN='$(TOP_SLEW_MARGIN)' TOP_SETUP_MARGIN='$(TOP_SETUP_MARGIN)' TOP_ECO_HOLD_MARGIN='$(TOP_ECO_HOLD_MARGIN)' \
-  TOP_ECO_SETUP_GUARD='$(TOP_ECO_SETUP_GUARD)' TOP_ECO_PASSES='$(TOP_ECO_PASSES)' TOP_FILL_CELLS='$(TOP_FILL_CELLS)' \
+  TOP_ECO_SETUP_GUARD='$(TOP_ECO_SETUP_GUARD)' TOP_ECO_PASSES='$(TOP_ECO_PASSES)' TOP_HOLD_TOUCH_MARGIN='$(TOP_HOLD_TOUCH_MARGIN)' TOP_FILL_CELLS='$(TOP_FILL_CELLS)' \
   TOP_FINAL_TAGS='$(TOP_FINAL_TAGS)' \
   TOP_THREADS='$(TOP_THREADS)' OMP_NUM_THREADS=$(TOP_THREADS)
 
@@ -207,7 +208,7 @@ TOP_PLACE_SETTINGS = '$(TOP_SCAN_CHAINS)' '$(TOP_SCAN_BIN)' '$(TOP_TREE_MIN_LOAD
 TOP_CTS_SETTINGS = '$(TOP_CLOCK_BUFFER)' '$(TOP_CLOCK_REPEATER_UM)' '$(TOP_CLOCK_CLUSTER_SIZE)' '$(TOP_CLOCK_CLUSTER_DIAMETER)' \
   '$(TOP_TILE_INSERTION_PS)' '$(TOP_CLOCK_PAD_STAGES)' '$(TOP_HOLD_MARGIN)'
 
-.PHONY: top-synth top-abstract top-floorplan top-pins top-pdn top-place top-cts top-route top-eco top-final top-clean FORCE
+.PHONY: top-synth top-abstract top-floorplan top-pins top-pdn top-place top-cts top-route top-eco top-hold top-final top-clean FORCE
 FORCE:
 
 # 1 SYNTH: Yosys (read_slang), vlsu_tile a black box, clamps and clock gates kept
@@ -389,10 +390,23 @@ $(TB)/8_eco.odb: $(TB)/stamps/8_eco.sha
 	$(call top_run,8_3_eco,$(TOP_OPENROAD) $(TOP_FLOW_DIR)/eco.tcl)
 	@grep -E '^eco' $(TB)/logs/8_3_eco.log
 
+# 8 HOLD: buffers on the hold misses left after the ECO, on its extracted route
+top-hold: $(TB)/8_hold.odb
+
+$(TB)/stamps/8_hold.sha: $(TB)/8_eco.odb FORCE
+	$(call top_stamp,$(TOP_SDC) $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) constraints/vlsu_top_common.sdc $(TOP_COMMON) \
+	  $(TOP_FLOW_DIR)/eco_hold.tcl,'$(TOP_HOLD_TOUCH_MARGIN)' '$(TOP_SETUP_MARGIN)')
+
+$(TB)/8_hold.odb: $(TB)/stamps/8_hold.sha
+	@echo "top hold: buffers on the extracted ECO route"
+	$(call top_run,8_4_hold,$(TOP_OPENROAD) $(TOP_FLOW_DIR)/eco_hold.tcl)
+	@grep -E '^hold' $(TB)/logs/8_4_hold.log
+	@mv $(TB)/8_hold.tmp.odb $@
+
 # 9 FINAL: fill, database, netlist and DEF, extraction, timing, GDS with the tile's GDS merged
 top-final: $(TB)/9_final.gds
 
-$(TB)/stamps/9_final.sha: $(TB)/8_eco.odb FORCE
+$(TB)/stamps/9_final.sha: $(TB)/8_hold.odb FORCE
 	$(call top_stamp,$(TOP_SDC_FUNC) $(TOP_COMMON) $(TOP_FLOW_DIR)/final.tcl $(TOP_FLOW_DIR)/stream.py $(TOP_TILE_GDS) \
 	  $(TB)/tile/vlsu_tile.lef,'$(TOP_FILL_CELLS)' '$(TOP_FINAL_TAGS)' '$(TOP_PLATFORM)')
 

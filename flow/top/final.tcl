@@ -1,6 +1,6 @@
 source [file dirname [info script]]/setup.tcl
 
-read_db $build/8_eco.odb
+read_db $build/8_hold.odb
 read_corners
 set ::clock_tree_built 1
 top_timing_setup $::env(TOP_SDC_FUNC)
