@@ -216,3 +216,14 @@ both on global-route parasitics with ideal clocks until a clock tree exists. Ove
      - 0 router markers, drc pass
      - 40,311
      - 3,985
+   * - :doc:`r18_top_hold`
+     - 674a7c6
+     - top
+     - GDS, hold stage on r17's ECO route, whole sign-off run
+     - pass (sign-off)
+     - 0
+     - +1.1
+     - 0
+     - 0 router markers, drc pass
+     - 40,680
+     - 4,012

@@ -6,47 +6,57 @@ elements to four 128-bit lane ports, and take the reverse path for stores. A top
 beat streams and holds the configuration ring, the power sequencer and the isolation clamps of the switchable tile supply
 VDD_VEC. The kit is ASAP7 and the core clock is 943 ps at SS.
 
-![Routed top, eight tiles under the always-on strip](runs/r17_top_eco.png)
+![Routed top, eight tiles under the always-on strip](runs/r18_top_hold.png)
 
 The design is not signed off. Both levels are routed to GDS. The tile is signed off (SIGNOFF PASS): run r12, and
 run r13, which rebuilt it from a clean checkout with `make signoff` and repeated r12 exactly. The last routed top is
-r17 (runs/r17_top_eco.rst): r15's route on r13's tile, with a routed ECO stage that adds clock stages ahead of the tiles,
-balances the centre tap, buffers hold and swaps flavours on the extracted ECO route. Its sign-off checks, run in parts,
-pass setup in every mode, electrical, lvs and routing; hold misses by 1.3 ps (19 endpoints into `u_tile_2`) and VSS
-drop reads 2.83% against 1.8%. The clock audit passed on r16, the run before, and was not run on r17. No whole sign-off
-run has been made of the top yet. Every open item is listed with its figure in `signoff/pending`, and the own checks
-that ran on r17 (clamps, isolation, four-state reset, scan and flat timing) are listed in its record.
+r18 (runs/r18_top_hold.rst): r17's routed ECO with a hold stage on its extracted wires. Its whole sign-off run, the
+top's first, ends SIGNOFF OPEN: 29 checks pass, among them setup and hold in every
+mode, clocks, electrical, drc, lvs and routing, and the one open item is the VSS drop, held as a tool row. The own
+checks on r18 pass (clamps, isolation, four-state reset, scan, spread drop) except flat timing (see the table).
+
+Two weaknesses stand beside that run:
+
+- The tile's timing views were lenient. write_timing_model sets the SDC's 5% derates aside, and the view session took
+  the tile's clk slew as 0 ps, against about 58 ps at FF from the top's clock gate. The FF view asked for 7 to 22 ps less
+  hold than the tile's netlist at its inputs. `flow/top/abstract_lib.tcl` now writes views whose input checks are
+  within 0.75 ps of the netlist's, and with them r18 misses hold at 4,048 tile input pins (worst -19.6 ps at FF) and
+  setup by 18.4 ps on paths that the tiles launch. The top has not yet been run on these views: r18 was built at 674a7c6
+  with the old ones.
+- Sign-off's drop check puts a tile's current at the centres of its pin stripes and reads VSS at 2.83%. With each
+  tile's power spread over the cuts onto its pins, our own check (`make check-ir-spread`) reads 0.84%. The item is held
+  as a tool row in `signoff/pending`.
 
 A whole `make signoff` from an empty build folder takes longer than the eight hours that a run may take on this machine: the tile part
 took 3 h 37 min in r13 (detailed routing 2 h 31 min); the top took 2 h 34 min from floorplan to global route and 1 h 40 min
-to route in r15 (12 threads) and 2 h 21 min for the routed ECO and final stages in r17 (8 threads). Of the top's sign-off,
-drc took 49 minutes at `-j 7` and the clock audit 2 h 17 min beside other runs (r16). It has not yet run through in one
-invocation.
+to route in r15 (12 threads), 2 h 21 min for the routed ECO and final stages in r17 and 1 h 36 min for the hold and final
+stages in r18 (8 threads). The top's whole sign-off run took 74 minutes at `-j 8` (r18). It has not yet run through in
+one invocation.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
 | Core clock at SS | 943 ps | tile routed, sign-off: setup +15.1 ps (func), +5.41 ns (shift) | r12, a3452b2 |
-| | | top routed, sign-off: setup passes in func, vecoff and shift (r15: -31.2 ps, `lane_ld_ready[3]` into `u_tile_0`) | r17, fa3e3d3 |
-| | | flat, both levels: setup -55.7 ps (func), all of it across the tile edge (`lane_ld_ready` into the tiles' clock gates), where the tile's views read a pass | r17 own checks |
-| Hold at FF | no negative slack | tile routed, sign-off: +6.5 ps; top routed: -1.3 ps in func (`lane_st_data` into `u_tile_2`, 19 endpoints), -0.8 ps in shift; flat: -4.8 ps in func, -5.1 ps in shift (`lane_ld_ready` into `u_tile_7`) | r12, r17, r17 own checks |
+| | | top routed, sign-off: setup +3.4 ps (func), +11.6 ps (vecoff), timed by the tiles' views (r15: -31.2 ps, `lane_ld_ready[3]` into `u_tile_0`); with the corrected views, -18.4 ps on paths that the tiles launch | r18, 674a7c6 |
+| | | flat, both levels: setup -57.0 ps (func), across the tile edge (`lane_ld_ready` into the tiles' clock gates); the flat session times port budgets from a tile register 55.3 ps later than sign-off's top register, which is the whole miss | r18 own checks |
+| Hold at FF | no negative slack | tile routed, sign-off: +6.5 ps; top routed, sign-off: +1.1 ps in func, +1.7 ps in shift, by the tiles' views; with the corrected views, 4,048 tile input pins below 0 (worst -19.6 ps); flat: -5.3 ps in func, -5.0 ps in shift (`lane_ld_ready` into `u_tile_7`) | r12, r18, r18 own checks |
 | Load and store rate | at least 506.88 bytes a cycle each way | 512 and 512 (bench run workload) | r12, a3452b2 |
 | Latency, every offset and width | fixed, at most 5 cycles | loads 5 to 5, stores 4 to 4 | r12, a3452b2 |
 | Tile size | about 26,000 cells | 36,016 synthesized at `LB_DEPTH` 2, 49,789 routed with hold and port buffers | r01, r12 |
-| Top size | about 12,000 cells | 19,006 synthesized, 4,688 of them clamps; 37,670 placed with port buffers and trees, 39,956 routed, 40,311 after the routed ECO (3,985 um2, without taps and fill) | r11, 95a31c9; r15, r17 |
+| Top size | about 12,000 cells | 19,006 synthesized, 4,688 of them clamps; 37,670 placed with port buffers and trees, 39,956 routed, 40,311 after the routed ECO, 40,680 after the hold stage (4,012 um2 by sign-off, without taps and fill) | r11, 95a31c9; r15, r17, r18 |
 | Tile starting utilization | 52% | 52.0% at the floorplan, 65.2% routed | r03, r12 |
 | Tile outline | 2:1 | 142.7 x 72.6 um | r03, 00b8160 |
 | Channels between tiles | at most 10 um | 8.5 um | r06, 2e90e27 |
 | SLVT share | at most 32% at each level | 0.3% (tile, routed), 0% (top) | r12, r11 |
 | Routing layers | tile M1 to M6, top M1 to M7, M8 and M9 power | tile routed on M2 to M6, top on M2 to M7 | r12, r11 |
-| Static IR drop | tile 0.6%, top 1.8% (3% at 1.25 times the power) | tile 0.574% at 31.9 mW; top VDD and VDD_VEC pass, VSS 2.83% at `u_tile_6`, open | r12, r17 |
-| DRC and LVS | no class of error beyond a stock block's | tile and top: 0 judged markers, LVS clean (top: drc passes on 325 sampled windows and routing and lvs pass, r16 and r17) | r12, r16, r17 |
-| Clock | tile clock-pin slew at most 60 ps at TT | tile 54.9 ps, port skew 36.9 ps, insertion 273 ps at SS; top: clock slew 26.8 ps, port skew 44.7 ps (limit 47.2), insertion 660 ps at SS | r12, r16 |
-| Scan | every chain shifts | tile 4 chains, 1,848 cycles; top 34 chains, 2,238 cycles in 2,940 s on r17 (`make check-scan`, `make check-scan-top`) | r09 and r13, r17 own checks |
-| Four-state reset | no control output unknown after reset | tile and top final netlists, 300 cycles (`make check-xprop`) | r13 tile, r17 top |
-| Isolation simulation | no unknown at top flops or north outputs | holds on the final top of r17 (and r10, r11, r15): 2,303 registers and 15 north-edge outputs known in each of 3,000 cycles (`make check-isolation`) | r17 |
-| Clamp netlist check | every crossing through a clamp in the always-on strip | final r16 and r17 tops: pass, 4,688 clamps (r10: 9 failures, from lane hold buffers off the lane band and a resized clamp) | r17, r10 own checks |
+| Static IR drop | tile 0.6%, top 1.8% (3% at 1.25 times the power) | tile 0.574% at 31.9 mW; top by sign-off VDD 0.68%, VDD_VEC 1.55%, VSS 2.83% (tile current at its pin stripes' centres, a tool row); with each tile's power spread over its pins (`make check-ir-spread`) VDD 0.68%, VDD_VEC 1.02%, VSS 0.84% | r12, r18 |
+| DRC and LVS | no class of error beyond a stock block's | tile and top: 0 judged markers, LVS clean (top: drc passes on 325 sampled windows and routing and lvs pass, r16 to r18) | r12, r18 |
+| Clock | tile clock-pin slew at most 60 ps at TT | tile 54.9 ps, port skew 36.9 ps, insertion 273 ps at SS; top: clock slew 26.8 ps, port skew on clk 30.2 ps (limit 47.2), insertion 660 ps at SS | r12, r18 |
+| Scan | every chain shifts | tile 4 chains, 1,848 cycles; top 34 chains, 2,238 cycles in 2,939 s on r18 (`make check-scan`, `make check-scan-top`) | r09 and r13, r18 own checks |
+| Four-state reset | no control output unknown after reset | tile and top final netlists, 300 cycles (`make check-xprop`) | r13 tile, r18 top |
+| Isolation simulation | no unknown at top flops or north outputs | holds on the final top of r18 (and r10, r11, r15, r17): 2,303 registers and 15 north-edge outputs known in each of 3,000 cycles (`make check-isolation`) | r18 |
+| Clamp netlist check | every crossing through a clamp in the always-on strip | final r16 to r18 tops: pass, 4,688 clamps (r10: 9 failures, from lane hold buffers off the lane band and a resized clamp) | r18, r10 own checks |
 | Power intent | two domains, every tile output through its own clamp | synthesized netlists pass (`make check-upf`); the final r11 top passes the hand-off check (r10's failed on the same clamps and buffers) | r11, r10 own checks |
 | Coverage | 90% of lines and branches | top 99.1% and 96.9%, tile 100% and 99.2%, also in `make ci` | r11, r12 |
 | Mutants | 26 of 30, 14 of 20 in control | pass at both levels; the top's one survivor is proved equivalent by `make check-formal` | r11, r12 |
@@ -65,11 +75,12 @@ Icarus Verilog and KLayout, and the ASAP7 platform of OpenROAD-flow-scripts in `
 | `make ci` | the checks of every landing (the test command, about 30 minutes here): lock, design, bench, coverage and mutants at both levels, the tile flow through global placement and scan stitching, the early sign-off of the placed tile and the synthesized top, the floorplan and scan targets, the power intent and the formal proof, each with its bad inputs |
 | `make tb` | every bench run on the RTL |
 | `make tile-final tile-views` | the tile flow to a routed database, GDS and views in build/vlsu_tile |
-| `make top-final` | the top flow on the tile's views to a routed database and GDS in build/vlsu_top |
+| `make top-final` | the top flow on the tile's views to a routed database and GDS in build/vlsu_top, through the routed ECO and hold stages |
 | `make check-clamps` | the clamp netlist check on the placed or final top |
 | `make check-upf` | the UPF of both levels read into OpenROAD on the synthesized netlists (or a final one, `UPF_TOP_NETLIST`), with every clamp, crossing and supply pin checked; `make check-upf-cases` shows it refusing eight bad inputs |
 | `make check-flat` | flat timing of the top with its eight tiles in sta, one session for each mode and corner, with the top's SPEF and the tile's SPEF on every copy; it needs both levels' sign-off runs in build/signoff |
 | `make check-measure` | SLVT share, utilization, clock insertion and spread at each level and across both, and clock-path slew at every mode and corner |
+| `make check-ir-spread` | static drop of the top's three supplies with each tile's power shared by the top's cuts onto its pins, from a top sign-off run's power report (`IR_TOP_OUT`); `make check-ir-spread-cases` shows it failing on two bad inputs |
 | `make check-formal` | the proof that the top's mutant at ring_sync.sv line 80 has no effect (sby) |
 | `make handoff` | the hand-off views of both levels into build/handoff: GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC, UPF, bump map, pin and scan order, with a manifest |
 | `make signoff` | every level rebuilt, `signoff` on each, and the project's own checks on the final layouts, with every miss listed in build/signoff/misses.txt (hours, outside CI) |
