@@ -180,8 +180,11 @@ maximum-parasitic arrival, so hold on paths that a tile launches reads 4 to 9 ps
 Open, and next
 --------------
 
-- The top again from the floorplan on the corrected views, so that placement, the tree and every repair see the tiles'
-  real checks. ``TOP_TILE_INSERTION_PS`` (248 ps) was set against the old views, whose insertion at SS is 24.5 ps
-  shorter than the new ones', and must be set again.
+- The top again from placement on the corrected views, so that placement, the tree and every repair see the tiles'
+  real checks. ``make top-place TOP_THREADS=8`` at 7ed7f59, the start of r19, stopped in the placement stage's hold
+  repair with RSZ-0060: 4,067 endpoints below the 10 ps margin, 7,709 buffers at the resizer's limit. The tiles' own
+  insertion at SS is 24.5 ps longer in the new views (8.7 ps at FF), so their registers capture that much later against
+  the top's. ``TOP_CLOCK_PAD_STAGES`` (12) and ``TOP_TILE_INSERTION_PS`` (248 ps) were set against the old views, and
+  the tiles' clocks must be balanced again on the new ones before any hold repair.
 - Minimum and maximum views, read apart, for the tiles' clock-to-output arcs.
 - VSS drop by sign-off's check, held as a tool row with ``make check-ir-spread`` standing in.

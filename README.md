@@ -21,8 +21,9 @@ Two weaknesses stand beside that run:
   the tile's clk slew as 0 ps, against about 58 ps at FF from the top's clock gate. The FF view asked for 7 to 22 ps less
   hold than the tile's netlist at its inputs. `flow/top/abstract_lib.tcl` now writes views whose input checks are
   within 0.75 ps of the netlist's, and with them r18 misses hold at 4,048 tile input pins (worst -19.6 ps at FF) and
-  setup by 18.4 ps on paths that the tiles launch. The top has not yet been run on these views: r18 was built at 674a7c6
-  with the old ones.
+  setup by 18.4 ps on paths that the tiles launch. r18 was built at 674a7c6 with the old views. A placement on the new ones
+  (the start of r19) stopped in hold repair at the resizer's buffer limit, since the tiles' clocks, balanced against the
+  old views' insertion, now capture 24.5 ps later at SS.
 - Sign-off's drop check puts a tile's current at the centres of its pin stripes and reads VSS at 2.83%. With each
   tile's power spread over the cuts onto its pins, our own check (`make check-ir-spread`) reads 0.84%. The item is held
   as a tool row in `signoff/pending`.
