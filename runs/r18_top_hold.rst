@@ -186,5 +186,10 @@ Open, and next
   insertion at SS is 24.5 ps longer in the new views (8.7 ps at FF), so their registers capture that much later against
   the top's. ``TOP_CLOCK_PAD_STAGES`` (12) and ``TOP_TILE_INSERTION_PS`` (248 ps) were set against the old views, and
   the tiles' clocks must be balanced again on the new ones before any hold repair.
+- Balance alone will not do it. On r18 with the new views, the 4,048 hold misses at FF spread as 4 below -15 ps, 630
+  from -15 to -10, 1,490 from -10 to -5 and 1,924 above. Setup into the tiles has 6.4 ps to spare at SS
+  (``u_tile_6/lane_ld_ready[3]``), so clocking the tiles earlier buys at most about 4 ps of hold at FF. The rest needs
+  hold margin on the tile's own input paths (its SDC's minimum input budgets, then a tile run), or some thousands of
+  buffers at the top in the lane band and the strip.
 - Minimum and maximum views, read apart, for the tiles' clock-to-output arcs.
 - VSS drop by sign-off's check, held as a tool row with ``make check-ir-spread`` standing in.
