@@ -91,6 +91,9 @@ Own checks on r18
 - ``make check-flat FLAT_TOP_OUT=build/signoff/vlsu_top_r18``: 6 checks failed, as on r17. Setup -57.0 ps at SS in func
   (``lane_ld_ready[27]`` into ``u_tile_6``'s clock-gate enable), hold -5.3 ps at FF in func and -5.0 ps in shift
   (``lane_ld_ready[28]`` into ``u_tile_7``). Both are explained below.
+- ``make check-measure FLAT_TOP_OUT=build/signoff/vlsu_top_r18``: 0 figures over their limits. Clock-path slew at most
+  135.1 ps at SS (the kit's limit is 320 ps), SLVT 0.3% in the tile and 0% at the top. The tiles' registers are clocked
+  55.1 ps later than the top's at SS in func, and 16.2 ps at FF.
 - ``make check-upf`` was not run again: the synthesized netlists are r16's, on which it passed.
 
 Drop with the tiles' power spread over their pins
