@@ -94,6 +94,9 @@ Own checks on r18
 - ``make check-measure FLAT_TOP_OUT=build/signoff/vlsu_top_r18``: 0 figures over their limits. Clock-path slew at most
   135.1 ps at SS (the kit's limit is 320 ps), SLVT 0.3% in the tile and 0% at the top. The tiles' registers are clocked
   55.1 ps later than the top's at SS in func, and 16.2 ps at FF.
+- ``make handoff``: 31 files in build/handoff, and the hand-off UPF check passes at both levels (4,688 clamps named by
+  the strategies). Its tile views come from the corrected ``abstract_lib.tcl`` (insertion 272.9 ps at SS), its top views
+  from ``flow/handoff/top_lib.tcl``, which still sets the derates aside as the old tile views did.
 - ``make check-upf`` was not run again: the synthesized netlists are r16's, on which it passed.
 
 Drop with the tiles' power spread over their pins
