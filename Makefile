@@ -13,6 +13,7 @@ include flow/handoff.mk
 include tests/flat.mk
 include tests/formal.mk
 include tests/ir.mk
+include tests/views.mk
 
 .PHONY: help ci ci-function ci-flow ci-early ci-floorplan ci-sim signoff signoff-tile signoff-tile-run signoff-top \
   signoff-top-run signoff-scan signoff-checks
@@ -99,7 +100,9 @@ signoff-checks: signoff-tile-run signoff-top-run signoff-scan
 	$(call signoff_step,$(MAKE) check-flat FLAT_TILE_OUT=$(TILE_SIGNOFF) FLAT_TOP_OUT=$(TOP_SIGNOFF),check-flat)
 	$(call signoff_step,$(MAKE) check-measure FLAT_TILE_OUT=$(TILE_SIGNOFF) FLAT_TOP_OUT=$(TOP_SIGNOFF),check-measure)
 	$(call signoff_step,$(MAKE) check-ir-spread IR_TILE_OUT=$(TILE_SIGNOFF) IR_TOP_OUT=$(TOP_SIGNOFF),check-ir-spread)
+	$(call signoff_step,$(MAKE) check-views,check-views)
 	$(call signoff_step,$(MAKE) check-upf,check-upf)
 	$(call signoff_step,$(MAKE) handoff,handoff)
 	$(call signoff_step,$(MAKE) check-clamps-cases check-sim-cases check-flat-cases,bad-input cases)
 	$(call signoff_step,$(MAKE) check-ir-spread-cases IR_TILE_OUT=$(TILE_SIGNOFF) IR_TOP_OUT=$(TOP_SIGNOFF),ir bad-input cases)
+	$(call signoff_step,$(MAKE) check-views-cases,views bad-input cases)

@@ -161,6 +161,11 @@ A corrected ``flow/top/abstract_lib.tcl`` is committed with this record. It sets
 the clk net's load (SS 116.9 ps, TT 73.6 ps, FF 51.7 ps rising), and after write_timing_model it measures every input's
 setup and hold again with the derates, at input slews of 0 to 160 ps, and writes them into the view as tables over the
 pin's slew. Against the tile alone its input checks are within 0.75 ps for hold at FF and 1.8 ps for setup at SS.
+``make check-views`` now holds every view to that: it measures each input's setup and hold in the routed tile alone at
+four data slews, with the derates and the clk slew, and compares them with the view's tables at each corner within
+2.5 ps. The new views pass at SS, TT and FF (worst 0.58 ps). An old TT view, left in the build folder, failed it by
+46.7 ps (setup) and 34.7 ps (hold), and ``make check-views-cases`` shows it failing on five bad inputs. It measures the
+way the view writer does, so it checks the tables and not the method; the method rests on the comparison above.
 We timed the top in func with these views, as sign-off builds its sessions, on sign-off's layout and SPEF of each run:
 
 .. list-table:: Top timed with the corrected views (func)
