@@ -31,7 +31,7 @@ ones extracted. Only the new cells are legalized, and only their nets are routed
    * - route, extracted
      - +1.4
      - +2.0
-     - 0 router markers (8 M5 spacing markers lasted to the 20th iteration)
+     - 0 router markers, reached in the 27th iteration (the last were M5 spacing markers)
 
 A first try with an 8 ps margin found 1,598 endpoints to mend and was stopped, since r17's misses were a picosecond or two.
 
