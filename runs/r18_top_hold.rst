@@ -202,5 +202,10 @@ Open, and next
   (``u_tile_6/lane_ld_ready[3]``), so clocking the tiles earlier buys at most about 4 ps of hold at FF. The rest needs
   hold margin on the tile's own input paths (its SDC's minimum input budgets, then a tile run), or some thousands of
   buffers at the top in the lane band and the strip.
+- The cause is in the budgets. The tile meets hold at its inputs against its own mean clock arrival (``budget`` sets
+  every minimum input delay to 0 there), while the top launches them from its own registers, which run 16.2 ps ahead
+  of the tiles' at FF and 55.1 ps at SS (check-measure on r18). The two trees scale differently with the corner, so no
+  stage count aligns them at both. A negative minimum input budget in the tile's SDC, about the FF lead plus a margin,
+  would put that hold into the tile once rather than at each of its 8,600 pins at the top.
 - Minimum and maximum views, read apart, for the tiles' clock-to-output arcs.
 - VSS drop by sign-off's check, held as a tool row with ``make check-ir-spread`` standing in.
