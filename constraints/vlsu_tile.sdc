@@ -37,15 +37,17 @@ proc budget {direction delay ports {early 0}} {
 # The top's port budgets count from its mean register, whose clock path shares
 # only the root with each tile's clk. The 5% derates on both paths and the
 # tiles' later clock put the top's earliest data at a lane or memory pin up to
-# 60.4 ps ahead of this mean at FF (lane_ld_ready[0] on run r18, timed with
-# views that carry the derates). A top port drives those 1,034 pins through one
-# buffer, so their hold margin has to be here: 65 ps. The scan pins see the
-# same, but there are five of them and the top buffers those.
+# 60.4 ps ahead of this mean at FF (run r18, timed with views that carry the
+# derates). On the four flow-control inputs that also carry the tightest setup
+# at the top (lane_ld_ready[0] has 6.4 ps at SS), no buffer at the top can fix
+# it, so the tile holds them 65 ps early on its own hold branches. The data
+# buses keep 0 and the top buffers them, only where a copy misses.
 set early_from_top -65
 
 # memory load link
 # top's 425 ps plus 50 ps for the 46 um run down the strip
-budget input 475 [get_ports {mem_ld_valid mem_ld_data[*]}] $early_from_top
+budget input 475 [get_ports {mem_ld_data[*]}]
+budget input 475 [get_ports mem_ld_valid] $early_from_top
 # top's 425 ps plus 65 ps for the clamp and 46 um of strip
 budget output 490 [get_ports mem_ld_credit]
 
@@ -57,7 +59,8 @@ budget input 475 [get_ports mem_st_credit] $early_from_top
 
 # lane ports
 # top's 380 ps plus 10 ps, as the top's lane pins sit right under the tile's
-budget input 390 [get_ports {lane_ld_ready[*] lane_st_valid[*] lane_st_data[*]}] $early_from_top
+budget input 390 [get_ports {lane_st_data[*]}]
+budget input 390 [get_ports {lane_ld_ready[*] lane_st_valid[*]}] $early_from_top
 budget output 390 [get_ports {lane_ld_valid[*] lane_ld_data[*] lane_st_ready[*]}]
 
 # tile command and status
