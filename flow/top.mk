@@ -102,9 +102,15 @@ TOP_CLOCK_CLUSTER_SIZE ?= 20
 TOP_CLOCK_CLUSTER_DIAMETER ?= 40
 # With the port-skew buffers of the tree step, 13 stages led by 258 to 262 ps at
 # SS against the views' 248.4 ps (run r14), and lane_ld_ready missed setup into
-# the tiles by 35.7 ps after the tree. One stage fewer is for the next run.
-TOP_TILE_INSERTION_PS ?= 248
+# the tiles by 35.7 ps after the tree. 12 stages led by 242 to 246 ps (run r17).
+# The views with the clk slew and the derates give 272.9 ps, but a stage more
+# (about 16 ps at SS) would take lane_ld_ready's 6.4 ps of setup into the tiles
+# (run r18), so the tiles stay that much late at SS.
+TOP_TILE_INSERTION_PS ?= 273
 TOP_CLOCK_PAD_STAGES ?= 12
+# The data buses from the lane and memory ports take their hold buffers at the
+# top, one or two for each of about 4,000 tile pins.
+TOP_HOLD_BUFFER_PCT ?= 40
 
 # Routing and repair on routed parasitics
 TOP_ROUTE_ITERATIONS ?= 15
@@ -162,7 +168,7 @@ TOP_ENV = TOP_BUILD='$(TOP_BUILD)' TOP_SDC='$(TOP_SDC)' TOP_SDC_FUNC='$(TOP_SDC_
   TOP_M8_SPACING='$(TOP_M8_SPACING)' TOP_M9_WIDTH='$(TOP_M9_WIDTH)' TOP_M9_SPACING='$(TOP_M9_SPACING)' \
   TOP_BUMP_PITCH_MAX='$(TOP_BUMP_PITCH_MAX)' \
   TOP_PLACE_DENSITY='$(TOP_PLACE_DENSITY)' TOP_SIGNAL_LAYERS='$(TOP_SIGNAL_LAYERS)' \
-  TOP_CLOCK_LAYERS='$(TOP_CLOCK_LAYERS)' TOP_LAYER_ADJUST='$(TOP_LAYER_ADJUST)' TOP_LOW_LAYERS='$(TOP_LOW_LAYERS)' TOP_LOW_LAYER_ADJUST='$(TOP_LOW_LAYER_ADJUST)' TOP_HOLD_MARGIN='$(TOP_HOLD_MARGIN)' \
+  TOP_CLOCK_LAYERS='$(TOP_CLOCK_LAYERS)' TOP_LAYER_ADJUST='$(TOP_LAYER_ADJUST)' TOP_LOW_LAYERS='$(TOP_LOW_LAYERS)' TOP_LOW_LAYER_ADJUST='$(TOP_LOW_LAYER_ADJUST)' TOP_HOLD_MARGIN='$(TOP_HOLD_MARGIN)' TOP_HOLD_BUFFER_PCT='$(TOP_HOLD_BUFFER_PCT)' \
   TOP_TREE_MIN_LOADS='$(TOP_TREE_MIN_LOADS)' TOP_TREE_LEAF_LOADS='$(TOP_TREE_LEAF_LOADS)' TOP_TREE_REPEATER_UM='$(TOP_TREE_REPEATER_UM)' \
   TOP_CLOCK_BUFFER='$(TOP_CLOCK_BUFFER)' TOP_CLOCK_REPEATER_UM='$(TOP_CLOCK_REPEATER_UM)' TOP_CLOCK_CLUSTER_SIZE='$(TOP_CLOCK_CLUSTER_SIZE)' \
   TOP_CLOCK_CLUSTER_DIAMETER='$(TOP_CLOCK_CLUSTER_DIAMETER)' TOP_TILE_INSERTION_PS='$(TOP_TILE_INSERTION_PS)' TOP_CLOCK_PAD_STAGES='$(TOP_CLOCK_PAD_STAGES)' \
@@ -206,7 +212,7 @@ TOP_PLACE_SETTINGS = '$(TOP_SCAN_CHAINS)' '$(TOP_SCAN_BIN)' '$(TOP_TREE_MIN_LOAD
 .SECONDARY: $(foreach corner,$(TOP_TILE_CORNERS),$(TB)/stamps/tile_lib_$(corner).sha)
 
 TOP_CTS_SETTINGS = '$(TOP_CLOCK_BUFFER)' '$(TOP_CLOCK_REPEATER_UM)' '$(TOP_CLOCK_CLUSTER_SIZE)' '$(TOP_CLOCK_CLUSTER_DIAMETER)' \
-  '$(TOP_TILE_INSERTION_PS)' '$(TOP_CLOCK_PAD_STAGES)' '$(TOP_HOLD_MARGIN)'
+  '$(TOP_TILE_INSERTION_PS)' '$(TOP_CLOCK_PAD_STAGES)' '$(TOP_HOLD_MARGIN)' '$(TOP_HOLD_BUFFER_PCT)'
 
 .PHONY: top-synth top-abstract top-floorplan top-pins top-pdn top-place top-cts top-route top-eco top-hold top-final top-clean FORCE
 FORCE:

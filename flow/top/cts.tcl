@@ -201,7 +201,7 @@ unset_case_analysis [get_ports {test_mode scan_en}]
 # the ring clock mux, whose gating checks would take hundreds of hold buffers.
 set_false_path -hold -from [get_ports test_mode]
 
-repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -max_buffer_percent $::env(TOP_HOLD_BUFFER_PCT)
 puts "cts: [join_fences] repair buffers joined their fences"
 puts "cts: [connect_supplies] repair buffers connected to their supplies"
 detailed_placement

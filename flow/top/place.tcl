@@ -15,6 +15,13 @@ read_sdc $::env(TOP_SDC)
 # test_mode is held in every sign-off mode. Free here, it meets the clock at
 # the ring clock mux, whose gating checks would take hundreds of hold buffers.
 set_false_path -hold -from [get_ports test_mode]
+# The tiles' clk pins lead the top's registers only once the tree is built. With
+# ideal clocks a tile's arcs count from its pin, so its outputs read up to 44 ps
+# early at FF and 4,067 lane outputs took 7,709 buffers (run r19's first
+# placement). Paths into and out of the tiles get their hold repair on the tree.
+set tiles [get_cells u_tile_*]
+set_false_path -hold -from $tiles
+set_false_path -hold -to [get_pins -of_objects $tiles -filter "direction == input"]
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
 
 # CLAMPS
