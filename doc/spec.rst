@@ -364,6 +364,12 @@ Clocking
   tile (``pwr_tile``'s clock enable), which drives the tile's ``clk`` pin at the centre of its north edge.
 * The top's tree reaches each tile pin early by the tile's own insertion delay, read from the tile's abstract, so tile port
   registers and top registers share one mean arrival. The hold of the 1,100 tile port inputs depends on this match.
+* The match is not exact for hold. The top's port budgets count from one top register, whose clock path shares only the
+  root with each tile's ``clk``. The 5% derates on both paths and the tiles' later clock put the top's earliest data at a
+  tile pin up to 60 ps ahead of the tile's own mean at FF (run r18). The four flow-control inputs (``lane_ld_ready``,
+  ``lane_st_valid``, ``mem_ld_valid``, ``mem_st_credit``) therefore have a minimum input budget of -65 ps in the tile,
+  because their setup at the top leaves no room for a buffer there. The data buses keep 0, and the top adds hold buffers
+  on the copies that miss.
 * ``ring_clk`` feeds only the ring, through ``vlsu_clock_mux``, which selects ``clk`` when ``test_mode`` is high.
 * In ``func`` the ring and core domains are asynchronous. Each crossing is a handshake synchronizer, bounded to one core
   period (datapath only) with no hold relation.
