@@ -27,27 +27,15 @@ set_load 3 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
-proc budget {direction delay ports {early 0}} {
+proc budget {direction delay ports} {
   global core
   set_${direction}_delay {*}$core -max $delay $ports
-  set_${direction}_delay {*}$core -min $early $ports
+  set_${direction}_delay {*}$core -min 0 $ports
 }
-
-# EARLY DATA FROM THE TOP
-# The top's port budgets count from its mean register, whose clock path shares
-# only the root with each tile's clk. The 5% derates on both paths and the
-# tiles' later clock put the top's earliest data at a lane or memory pin up to
-# 60.4 ps ahead of this mean at FF (run r18, timed with views that carry the
-# derates). On the four flow-control inputs that also carry the tightest setup
-# at the top (lane_ld_ready[0] has 6.4 ps at SS), no buffer at the top can fix
-# it, so the tile holds them 65 ps early on its own hold branches. The data
-# buses keep 0 and the top buffers them, only where a copy misses.
-set early_from_top -65
 
 # memory load link
 # top's 425 ps plus 50 ps for the 46 um run down the strip
-budget input 475 [get_ports {mem_ld_data[*]}]
-budget input 475 [get_ports mem_ld_valid] $early_from_top
+budget input 475 [get_ports {mem_ld_valid mem_ld_data[*]}]
 # top's 425 ps plus 65 ps for the clamp and 46 um of strip
 budget output 490 [get_ports mem_ld_credit]
 
@@ -55,12 +43,11 @@ budget output 490 [get_ports mem_ld_credit]
 # top's 425 ps plus 65 ps for the clamp and 46 um of strip
 budget output 490 [get_ports {mem_st_valid mem_st_data[*] mem_st_mask[*]}]
 # top's 425 ps plus 50 ps for the 46 um run down the strip
-budget input 475 [get_ports mem_st_credit] $early_from_top
+budget input 475 [get_ports mem_st_credit]
 
 # lane ports
 # top's 380 ps plus 10 ps, as the top's lane pins sit right under the tile's
-budget input 390 [get_ports {lane_st_data[*]}]
-budget input 390 [get_ports {lane_ld_ready[*] lane_st_valid[*]}] $early_from_top
+budget input 390 [get_ports {lane_ld_ready[*] lane_st_valid[*] lane_st_data[*]}]
 budget output 390 [get_ports {lane_ld_valid[*] lane_ld_data[*] lane_st_ready[*]}]
 
 # tile command and status

@@ -366,10 +366,10 @@ Clocking
   registers and top registers share one mean arrival. The hold of the 1,100 tile port inputs depends on this match.
 * The match is not exact for hold. The top's port budgets count from one top register, whose clock path shares only the
   root with each tile's ``clk``. The 5% derates on both paths and the tiles' later clock put the top's earliest data at a
-  tile pin up to 60 ps ahead of the tile's own mean at FF (run r18). The four flow-control inputs (``lane_ld_ready``,
-  ``lane_st_valid``, ``mem_ld_valid``, ``mem_st_credit``) therefore have a minimum input budget of -65 ps in the tile,
-  because their setup at the top leaves no room for a buffer there. The data buses keep 0, and the top adds hold buffers
-  on the copies that miss.
+  tile pin up to 60 ps ahead of the tile's own mean at FF (run r18). The top adds hold buffers on the lane and memory
+  data buses where a copy misses. On ``lane_ld_ready`` the same derates also take about 36 ps of its setup into the
+  tile's clock gates at SS, so its window at the pin is about 7 ps short, and a buffer at either level moves the miss
+  from hold to setup (run r19).
 * ``ring_clk`` feeds only the ring, through ``vlsu_clock_mux``, which selects ``clk`` when ``test_mode`` is high.
 * In ``func`` the ring and core domains are asynchronous. Each crossing is a handshake synchronizer, bounded to one core
   period (datapath only) with no hold relation.
