@@ -103,6 +103,8 @@ signoff-checks: signoff-tile-run signoff-top-run signoff-scan
 	$(call signoff_step,$(MAKE) check-views,check-views)
 	$(call signoff_step,$(MAKE) check-upf,check-upf)
 	$(call signoff_step,$(MAKE) handoff,handoff)
+	$(call signoff_step,$(MAKE) check-views-top,check-views-top)
 	$(call signoff_step,$(MAKE) check-clamps-cases check-sim-cases check-flat-cases,bad-input cases)
 	$(call signoff_step,$(MAKE) check-ir-spread-cases IR_TILE_OUT=$(TILE_SIGNOFF) IR_TOP_OUT=$(TOP_SIGNOFF),ir bad-input cases)
 	$(call signoff_step,$(MAKE) check-views-cases,views bad-input cases)
+	$(call signoff_step,$(MAKE) check-views-top-cases,top views bad-input cases)

@@ -169,11 +169,14 @@ $(TOP_HANDOFF)/vlsu_top.spef: $(HANDOFF_WORK)/stamps/top.sha
 $(TOP_HANDOFF)/vlsu_top.lef: $(HANDOFF_WORK)/stamps/top.sha flow/handoff/top_lef.tcl
 	$(call handoff_run,top_lef,HANDOFF_ODB=$(HANDOFF_TOP_ODB) HANDOFF_LEF=$@ $(HANDOFF_OPENROAD) flow/handoff/top_lef.tcl,^abstract)
 
-# One corner a session, on the tile's Liberty of the same corner.
+# One corner a session, on the tile's Liberty of the same corner. The model as
+# write_timing_model gives it stays in the work folder.
 $(TOP_HANDOFF)/vlsu_top_%.lib: $(HANDOFF_WORK)/stamps/top.sha $(TILE_HANDOFF)/vlsu_tile_%.lib flow/handoff/top_lib.tcl \
   $(TOP_SDC) constraints/vlsu_top_common.sdc
+	@mkdir -p $(HANDOFF_WORK)/top
 	$(call handoff_run,top_lib_$*,HANDOFF_CORNER=$* HANDOFF_ODB=$(HANDOFF_TOP_ODB) HANDOFF_SPEF=$(HANDOFF_TOP_SPEF) \
-	  HANDOFF_LIB=$@ HANDOFF_SDC=$(TOP_SDC) HANDOFF_PROPAGATED=$(HANDOFF_TOP_PROPAGATED) \
+	  HANDOFF_LIB=$@ HANDOFF_MODEL=$(HANDOFF_WORK)/top/vlsu_top_$*_model.lib \
+	  HANDOFF_SDC=$(TOP_SDC) HANDOFF_PROPAGATED=$(HANDOFF_TOP_PROPAGATED) \
 	  HANDOFF_THREADS=$(HANDOFF_THREADS) TOP_PLATFORM=$(TOP_PLATFORM) \
 	  HANDOFF_LIBS='$(TOP_LIBS_$*) $(TILE_ECO_LIBS_$*) $(TILE_HANDOFF)/vlsu_tile_$*.lib' \
 	  $(HANDOFF_OPENROAD) flow/handoff/top_lib.tcl,^views)

@@ -9,9 +9,12 @@ CLOSE = re.compile(r"^\s*\}\s*;?\s*$")
 # write_timing_model ends the area line without a semicolon, which Liberty readers accept.
 SIMPLE = re.compile(r'^\s*(\w+)\s*:\s*("[^"]*"|[^";\s]+)\s*;?\s*$')
 COMPLEX = re.compile(r"^\s*(\w+)\s*\((.*)\)\s*;\s*$")
+COMMENT = re.compile(r"^\s*/\*.*\*/\s*$")
 NUMBERS = re.compile(r'^"\s*(-?[0-9.]+(?:[eE][-+]?[0-9]+)?(?:\s*,\s*-?[0-9.]+(?:[eE][-+]?[0-9]+)?)*)\s*"$')
 TABLES = {"rise_constraint", "fall_constraint", "cell_rise", "cell_fall", "rise_transition", "fall_transition"}
-HEADER = ["port", "slew", "setup_rise", "setup_fall", "hold_rise", "hold_fall"]
+HEADER = ["port", "clock", "clock_edge", "slew", "setup_rise", "setup_fall", "hold_rise", "hold_fall"]
+CHECKS = {"setup_rising": ("setup", "rise"), "hold_rising": ("hold", "rise"),
+          "setup_falling": ("setup", "fall"), "hold_falling": ("hold", "fall")}
 
 
 class Unreadable(Exception):
@@ -26,9 +29,10 @@ def numbers(text, where):
         raise Unreadable(f"{where}: numbers not understood") from None
 
 
-def read_view(path):
-    """Input pins of the view and their setup and hold tables, {pin: {(check, edge): (axis, values)}}."""
+def read_view(path, cell, corner):
+    """Input pins of the view and their setup and hold tables, {(pin, clock, clock edge): {(check, edge): (axis, values)}}."""
     templates = {}
+    libraries = []
     inputs = set()
     arcs = defaultdict(dict)
     stack = []
@@ -37,7 +41,7 @@ def read_view(path):
     with open(path) as file:
         for number, line in enumerate(file, 1):
             where = f"{path}:{number}"
-            if not line.strip():
+            if not line.strip() or COMMENT.match(line):
                 continue
             group = GROUP.match(line)
             attribute = SIMPLE.match(line)
@@ -45,7 +49,9 @@ def read_view(path):
             if group:
                 kind, name = group.groups()
                 stack.append(kind)
-                if kind == "cell":
+                if kind == "library":
+                    libraries.append(name)
+                elif kind == "cell":
                     cells.append(name)
                 elif kind == "lu_table_template":
                     template = templates.setdefault(name, {"where": where})
@@ -93,8 +99,10 @@ def read_view(path):
                 raise Unreadable(f"{where}: line not understood")
     if stack:
         raise Unreadable(f"{path}: ends inside {stack[-1]}")
-    if cells != ["vlsu_tile"]:
-        raise Unreadable(f"{path}: cells {cells}, vlsu_tile alone expected")
+    if cells != [cell]:
+        raise Unreadable(f"{path}: cells {cells}, {cell} alone expected")
+    if libraries != [f"{cell}_{corner}"]:
+        raise Unreadable(f"{path}: library {libraries}, {cell}_{corner} expected")
     return inputs, arcs
 
 
@@ -120,17 +128,18 @@ def finish_table(table, templates, arc):
 
 
 def finish_arc(arc, pin, arcs):
-    check = {"setup_rising": "setup", "hold_rising": "hold"}.get(arc.get("timing_type"))
-    if check is None:
+    if arc.get("timing_type") not in CHECKS:
         return
+    check, clock_edge = CHECKS[arc["timing_type"]]
     if pin is None:
         raise Unreadable(f"{arc['where']}: {check} arc outside a pin")
-    if arc.get("related_pin") != "clk":
-        raise Unreadable(f"{arc['where']}: {check} arc of {pin} against {arc.get('related_pin')}")
+    if "related_pin" not in arc:
+        raise Unreadable(f"{arc['where']}: {check} arc of {pin} without a related pin")
+    key = (pin, arc["related_pin"], clock_edge)
     for edge, table in arc.get("tables", {}).items():
-        if (check, edge) in arcs[pin]:
-            raise Unreadable(f"{arc['where']}: second {check} {edge} arc of {pin}")
-        arcs[pin][check, edge] = table
+        if (check, edge) in arcs[key]:
+            raise Unreadable(f"{arc['where']}: second {check} {edge} arc of {pin} against {key[1]} {clock_edge}")
+        arcs[key][check, edge] = table
 
 
 def interpolate(axis, values, x):
@@ -141,7 +150,7 @@ def interpolate(axis, values, x):
 
 
 def read_measured(path):
-    """{port: [(slew, {column: ps or None})]}"""
+    """{(port, clock, clock edge): [(slew, {column: ps or None})]}"""
     measured = defaultdict(list)
     with open(path) as file:
         if file.readline().rstrip("\n").split("\t") != HEADER:
@@ -149,11 +158,11 @@ def read_measured(path):
         for number, line in enumerate(file, 2):
             fields = line.rstrip("\n").split("\t")
             try:
-                if len(fields) != len(HEADER) or not fields[0]:
+                if len(fields) != len(HEADER) or not all(fields[:3]) or fields[2] not in ("rise", "fall"):
                     raise ValueError
                 figures = {name: None if value == "none" else float(value)
-                           for name, value in zip(HEADER[2:], fields[2:])}
-                measured[fields[0]].append((float(fields[1]), figures))
+                           for name, value in zip(HEADER[4:], fields[4:])}
+                measured[tuple(fields[:3])].append((float(fields[3]), figures))
             except ValueError:
                 raise Unreadable(f"{path}:{number}: line not understood") from None
     if not measured:
@@ -187,50 +196,55 @@ def judge(corner, check, inputs, arcs, measured, tolerance):
     faults = defaultdict(set)
     worst = None
     timed = set()
-    for pin, rows in sorted(measured.items()):
+    for key, rows in sorted(measured.items()):
+        pin, clock, clock_edge = key
         if pin not in inputs:
-            faults["not an input of the view"].add(pin)
+            faults["not an input of the view"].add(key)
             continue
         for edge in ("rise", "fall"):
             figures = [(slew, values[f"{check}_{edge}"]) for slew, values in rows]
-            arc = arcs.get(pin, {}).get((check, edge))
+            arc = arcs.get(key, {}).get((check, edge))
             if all(value is None for _, value in figures):
                 if arc is not None:
-                    faults["arc without a path in the tile"].add(pin)
+                    faults["arc without a path in the design"].add(key)
                 continue
             timed.add(pin)
             if arc is None:
-                faults["no arc"].add(pin)
+                faults["no arc"].add(key)
                 continue
             if any(value is None for _, value in figures):
-                faults["path at some slews only"].add(pin)
+                faults["path at some slews only"].add(key)
                 continue
             for slew, value in figures:
                 difference = interpolate(*arc, slew) - value
                 if worst is None or abs(difference) > abs(worst[0]):
-                    worst = (difference, pin, edge, slew)
+                    worst = (difference, pin, edge, clock, clock_edge, slew)
                 if abs(difference) > tolerance:
-                    faults[f"off by more than {tolerance:g} ps"].add(pin)
-    for pin in sorted(set(arcs) - set(measured)):
-        if any(key[0] == check for key in arcs[pin]):
-            faults["arc for a pin the tile lacks"].add(pin)
-    failing = set().union(*faults.values()) if faults else set()
+                    faults[f"off by more than {tolerance:g} ps"].add(key)
+    pins = {key[0] for key in measured}
+    for key in sorted(set(arcs) - set(measured)):
+        if any(arc[0] == check for arc in arcs[key]):
+            faults["arc for a pin the design lacks" if key[0] not in pins else "arc not measured"].add(key)
+    failing = {key[0] for keys in faults.values() for key in keys}
     slews = len({slew for rows in measured.values() for slew, _ in rows})
-    untimed = len(measured) - len(timed)
+    untimed = len(pins - timed)
     label = f"views {corner} {check}"
     verdict = "FAIL" if failing else "pass"
     figure = "no figures" if worst is None else \
-        f"worst {worst[0]:+.2f} ps at {worst[1]} {worst[2]}, slew {worst[3]:g} ps"
+        f"worst {worst[0]:+.2f} ps at {worst[1]} {worst[2]} against {worst[3]} {worst[4]}, slew {worst[5]:g} ps"
     print(f"{label}: {verdict}, {len(timed)} inputs at {slews} slews ({untimed} without paths), {figure}, "
           f"tolerance {tolerance:g} ps" + (f", {len(failing)} inputs failing" if failing else ""))
-    for fault, pins in sorted(faults.items()):
-        print(f"  {fault}: {' '.join(pin_list(pins))}")
+    for fault, keys in sorted(faults.items()):
+        for clock, clock_edge in sorted({key[1:] for key in keys}):
+            names = pin_list(key[0] for key in keys if key[1:] == (clock, clock_edge))
+            print(f"  {fault} against {clock} {clock_edge}: {' '.join(names)}")
     return not failing and worst is not None
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--corner", required=True)
+    parser.add_argument("--cell", default="vlsu_tile")
     parser.add_argument("--view", required=True)
     parser.add_argument("--measured", required=True)
     parser.add_argument("--checks", default="setup hold")
@@ -242,7 +256,7 @@ def main():
                 open(path).close()
             except OSError:
                 raise Unreadable(f"{path} is missing") from None
-        inputs, arcs = read_view(args.view)
+        inputs, arcs = read_view(args.view, args.cell, args.corner)
         measured = read_measured(args.measured)
     except Unreadable as error:
         print(f"ERROR {error}")

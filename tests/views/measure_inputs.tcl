@@ -113,11 +113,11 @@ foreach port $inputs {
   get_property $port slack_max_rise
 }
 set file [open $out.tmp w]
-puts $file [join {port slew setup_rise setup_fall hold_rise hold_fall} \t]
+puts $file [join {port clock clock_edge slew setup_rise setup_fall hold_rise hold_fall} \t]
 foreach slew $::env(VIEWS_SLEWS) {
   set_input_transition $slew $inputs
   foreach port $inputs {
-    set row [list [get_full_name $port] $slew]
+    set row [list [get_full_name $port] clk rise $slew]
     foreach {side edge} {max rise max fall min rise min fall} {
       set slack [get_property $port slack_${side}_$edge]
       if {![string is double -strict $slack]} {
