@@ -83,6 +83,7 @@ Icarus Verilog and KLayout, and the ASAP7 platform of OpenROAD-flow-scripts in `
 | `make check-measure` | SLVT share, utilization, clock insertion and spread at each level and across both, and clock-path slew at every mode and corner |
 | `make check-ir-spread` | static drop of the top's three supplies with each tile's power shared by the top's cuts onto its pins, from a top sign-off run's power report (`IR_TOP_OUT`); `make check-ir-spread-cases` shows it failing on two bad inputs |
 | `make check-views` | every input's setup and hold in the tile's views at SS, TT and FF against the routed tile alone, measured with its SDC's derates and the top's clk slew, within 2.5 ps; `make check-views-cases` shows it failing on five bad inputs |
+| `make check-views-top` | the same for the top's hand-off views, against the routed top alone with its hand-off SDC and the tile's views, against the clock each arc names; `make check-views-top-cases` shows it failing on seven bad inputs |
 | `make check-formal` | the proof that the top's mutant at ring_sync.sv line 80 has no effect (sby) |
 | `make handoff` | the hand-off views of both levels into build/handoff: GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC, UPF, bump map, pin and scan order, with a manifest |
 | `make signoff` | every level rebuilt, `signoff` on each, and the project's own checks on the final layouts, with every miss listed in build/signoff/misses.txt (hours, outside CI) |
