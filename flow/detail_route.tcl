@@ -1,9 +1,9 @@
 source [file dirname [info script]]/tile_setup.tcl
 
-read_db $build/7_1_global_route.odb
+read_db $build/7_edge.odb
 set reports $build/reports
 if {![grt::have_routes]} {
-  error "detail route: 7_1_global_route.odb holds no global routes"
+  error "detail route: 7_edge.odb holds no global routes"
 }
 
 # DETAILED ROUTE

@@ -84,6 +84,25 @@ TILE_ECO_PASSES ?= 4
 TILE_ECO_SETUP_MARGIN ?= 25
 TILE_ECO_SLEW_PCT ?= 15
 
+# Hold and setup of the flow-control inputs, between global and detailed
+# routing. At the top the 5% derates on the long clock paths put a port's
+# earliest data up to 60 ps ahead of the tile's mean at FF and take about 56 ps
+# of lane_ld_ready's setup into the clock gates at SS (runs r18 and r19), more
+# than the tile's own window leaves. lane_ld_ready loses its port buffer, and
+# each input's hold branches take delay chains where every path keeps the setup
+# guard, away from the clock-gate enables. A routed tile can't take them: the
+# router's incremental pass stops at a flop's SE pin without an access point.
+# Cell delays are BUFx2_R's with 0.4 fF at 30 ps (FF) and 60 ps (SS).
+TILE_EDGE_PORTS ?= lane_ld_ready[0] lane_ld_ready[1] lane_ld_ready[2] lane_ld_ready[3] mem_ld_valid
+TILE_EDGE_UNBUFFERED ?= lane_ld_ready[0] lane_ld_ready[1] lane_ld_ready[2] lane_ld_ready[3]
+TILE_EDGE_HOLD_GAIN ?= 25
+TILE_EDGE_SETUP_GUARD ?= 60
+TILE_EDGE_NET_GUARD ?= 90
+TILE_EDGE_BUFFER ?= BUFx2_ASAP7_75t_R
+TILE_EDGE_CELL_FF_PS ?= 13
+TILE_EDGE_CELL_SS_PS ?= 32
+TILE_EDGE_PASSES ?= 4
+
 # Fill and views
 TILE_FILL_CELLS ?= $(foreach tag,$(TILE_FINAL_TAGS),$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(tag)))
 TILE_VIEW_CORNERS ?= SS TT FF
@@ -133,6 +152,10 @@ TILE_ENV = TILE_BUILD='$(TILE_BUILD)' TILE_SDC='$(TILE_SDC)' TILE_RTL='$(TILE_RT
   TILE_DETAIL_ROUTE_ITERATIONS='$(TILE_DETAIL_ROUTE_ITERATIONS)' TILE_FILL_CELLS='$(TILE_FILL_CELLS)' \
   TILE_FINAL_TAGS='$(TILE_FINAL_TAGS)' TILE_ECO_LEFS='$(TILE_ECO_LEFS)' TILE_ECO_TAG='$(firstword $(TILE_ECO_VT_TAGS))' TILE_ECO_SETUP_MARGIN='$(TILE_ECO_SETUP_MARGIN)' TILE_ECO_SLEW_PCT='$(TILE_ECO_SLEW_PCT)' \
   TILE_ECO_PASSES='$(TILE_ECO_PASSES)' \
+  TILE_EDGE_PORTS='$(TILE_EDGE_PORTS)' TILE_EDGE_UNBUFFERED='$(TILE_EDGE_UNBUFFERED)' TILE_EDGE_HOLD_GAIN='$(TILE_EDGE_HOLD_GAIN)' \
+  TILE_EDGE_SETUP_GUARD='$(TILE_EDGE_SETUP_GUARD)' TILE_EDGE_NET_GUARD='$(TILE_EDGE_NET_GUARD)' \
+  TILE_EDGE_BUFFER='$(TILE_EDGE_BUFFER)' TILE_EDGE_CELL_FF_PS='$(TILE_EDGE_CELL_FF_PS)' \
+  TILE_EDGE_CELL_SS_PS='$(TILE_EDGE_CELL_SS_PS)' TILE_EDGE_PASSES='$(TILE_EDGE_PASSES)' \
   TILE_ECO_LIBS_SS='$(TILE_ECO_LIBS_SS)' TILE_ECO_LIBS_FF='$(TILE_ECO_LIBS_FF)' \
   OMP_NUM_THREADS=$(TILE_THREADS)
 
@@ -164,12 +187,15 @@ TILE_REPAIR_SETTINGS = '$(TILE_SLVT_MAX_PCT)' '$(TILE_SETUP_MARGIN)' '$(TILE_HOL
   '$(TILE_SIGNAL_LAYERS)' '$(TILE_CLOCK_LAYERS)' '$(TILE_LAYER_ADJUST)' '$(TILE_SLEW_MARGIN)'
 TILE_ROUTE_SETTINGS = $(TILE_REPAIR_SETTINGS) '$(TILE_ROUTE_ITERATIONS)' '$(TILE_DETAIL_ROUTE_ITERATIONS)'
 TILE_ECO_SETTINGS = '$(TILE_ECO_VT)' '$(TILE_ECO_PASSES)' '$(TILE_ECO_SETUP_MARGIN)' '$(TILE_ECO_SLEW_PCT)' '$(TILE_SLVT_MAX_PCT)' '$(TILE_SDC_FUNC)' '$(TILE_PLATFORM)'
+TILE_EDGE_SETTINGS = '$(TILE_EDGE_PORTS)' '$(TILE_EDGE_UNBUFFERED)' '$(TILE_EDGE_HOLD_GAIN)' '$(TILE_EDGE_SETUP_GUARD)' '$(TILE_EDGE_NET_GUARD)' \
+  '$(TILE_EDGE_BUFFER)' '$(TILE_EDGE_CELL_FF_PS)' '$(TILE_EDGE_CELL_SS_PS)' '$(TILE_EDGE_PASSES)' \
+  $(TILE_ROUTE_SETTINGS)
 TILE_FINAL_SETTINGS = '$(TILE_FILL_CELLS)' '$(TILE_VT)' '$(TILE_ECO_VT)' '$(TILE_PLATFORM)'
 TILE_CTS_SETTINGS = '$(TILE_CLOCK_BUFFER)' '$(TILE_CLOCK_CLUSTER_SIZE)' '$(TILE_CLOCK_CLUSTER_DIAMETER)' $(TILE_REPAIR_SETTINGS)
 
 .SECONDARY: $(foreach corner,$(TILE_VIEW_CORNERS),$(B)/stamps/views_lib_$(corner).sha)
 
-.PHONY: tile-synth tile-floorplan tile-pins tile-pdn tile-global-place tile-place tile-cts tile-route tile-eco \
+.PHONY: tile-synth tile-floorplan tile-pins tile-pdn tile-global-place tile-place tile-cts tile-route tile-eco tile-edge \
   tile-final tile-views tile-clean FORCE
 FORCE:
 
@@ -298,7 +324,21 @@ $(B)/7_1_global_route.odb: $(B)/stamps/7_1_global_route.sha
 	  || { echo "route: no congestion table in the log"; rm -f $@; exit 1; }
 	@cat $(B)/reports/global_route_summary.txt $(B)/reports/route_overflow.txt
 
-$(B)/stamps/7_route.sha: $(B)/7_1_global_route.odb FORCE
+# EDGE: the flow-control inputs' port buffers and delay chains on the globally
+# routed tile, with an incremental global route
+tile-edge: $(B)/7_edge.odb
+
+$(B)/stamps/7_edge.sha: $(B)/7_1_global_route.odb FORCE
+	$(call tile_stamp,$(TILE_SDC) $(TILE_COMMON) $(TILE_REPORT) $(FLOW_DIR)/edge_hold.tcl,$(TILE_EDGE_SETTINGS))
+
+$(B)/7_edge.odb: $(B)/stamps/7_edge.sha
+	@echo "edge: port buffers and delay chains on the flow-control inputs"
+	@$(TILE_OPENROAD) $(FLOW_DIR)/edge_hold.tcl > $(B)/logs/7_1_edge.log 2>&1 \
+	  || { tail -20 $(B)/logs/7_1_edge.log; rm -f $@; exit 1; }
+	@grep -E '^edge' $(B)/logs/7_1_edge.log
+	@cat $(B)/reports/edge_summary.txt
+
+$(B)/stamps/7_route.sha: $(B)/7_edge.odb FORCE
 	$(call tile_stamp,$(TILE_COMMON) $(FLOW_DIR)/detail_route.tcl,$(TILE_ROUTE_SETTINGS))
 
 $(B)/7_route.odb: $(B)/stamps/7_route.sha
