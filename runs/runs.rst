@@ -227,3 +227,14 @@ both on global-route parasitics with ideal clocks until a clock tree exists. Ove
      - 0 router markers, drc pass
      - 40,680
      - 4,012
+   * - :doc:`r19_edge`
+     - 6bf24c8
+     - top
+     - global route, on r13's tile with the corrected views
+     - -25.8
+     - -494.9
+     - -0.4
+     - 0
+     - not routed
+     - 33,730 placed, before the tree
+     - 3,389

@@ -1,0 +1,176 @@
+r19: hold and setup at the tile edge, the tile's edge stage and the top placed on the corrected views
+=====================================================================================================
+
+Timed with the corrected tile views, r18 misses hold at 4,048 tile input pins at FF (worst -19.6 ps) and has 6.4 ps of
+setup on ``lane_ld_ready`` into the tiles at SS. This run finds the cause, tries two minimum input budgets in the tile,
+adds an edge stage to the tile flow and places the top again on the corrected views.
+
+Cause
+-----
+
+The worst misses run from a top input port (``lane_*``, ``mem_*``, ``scan_in``) through one port buffer to a tile
+pin. The top's port budgets count from the register nearest the mean arrival, whose clock path shares only
+the root with each tile's ``clk``, so the 5% derates act on about 400 ps of clock on each side. Against the tile's own
+frame (the tile alone with its SDC), the top's frame costs:
+
+- hold at FF: the top's earliest data reaches a lane or memory pin up to 60.4 ps ahead of the tile's mean, and the
+  medians by port group lie between 50 and 60 ps (``lane_ld_ready[0]``: 40.8 ps alone, -19.6 ps at the top, r18);
+- setup at SS: about 45 ps on the lane control pins of r18, and 56 ps on this run's global route
+  (``lane_ld_ready[3]``: 30.6 ps alone into the clock gates, -25.8 ps at the top).
+
+For the data buses (``lane_st_data``, ``mem_ld_data``) the setup side has 111 ps and more, so the top buffers their
+hold. For ``lane_ld_ready`` it has none. Its hold-critical endpoints are the ``lane_ld_valid`` registers and
+``ld_stall``, its setup-critical ones the clock-gate enables in ``u_ld_deal``, and the two share the port buffer and the
+first gates. Only the tile can pull them apart.
+
+Minimum input budgets in the tile (tried, undone)
+--------------------------------------------------
+
+``make tile-final`` at ac313c8 and at 628ed0b, stopped after the tree and after global routing. Both reuse r13's
+synthesis and placement, which the minimum budgets do not touch (placement summary identical to r13's).
+
+.. list-table:: The tile after its tree, hold repair at FF with a 15 ps margin
+   :header-rows: 1
+
+   * - Minimum input budget
+     - Cells
+     - Utilization
+     - Setup WNS (SS)
+     - Hold WNS (FF)
+     - Result
+   * - 0 (r13)
+     - 49,244
+     - 64.7%
+     - +5.1
+     - +8.4
+     - routed in r13
+   * - -65 ps on the 1,034 lane and memory inputs
+     - 51,980
+     - 66.7%
+     - -18.5
+     - -45.3 (TNS -7,606)
+     - global route stopped with congestion (GRT-0116)
+   * - the same, HB1 to HB4 cells allowed for hold (scratch)
+     - 47,223
+     - 65.2%
+     - -69.3
+     - -46.9
+     - HB4xp67 takes 130 to 150 ps at SS on the ``mem_ld_data`` paths
+   * - -65 ps on the four flow-control inputs
+     - 49,269
+     - 64.7%
+     - -8.1
+     - -45.3
+     - stopped
+
+- The ``mem_ld_data`` registers sit 52 ps behind the tile's mean at FF, behind their port's clock gate, so -65 ps asked
+  for about 130 ps of buffers on each of 1,034 pins.
+- With the four flow-control inputs alone, the repair put a buffer on ``lane_ld_ready[3]``'s shared net (``hold4763``,
+  after ``_45532_``), which took 8.1 ps of setup into ``u_ld_deal.g_skid[0]``'s gate, and it stopped at -39.7 ps on
+  ``lane_ld_valid[1]`` and -45.3 ps on ``error_owed[1]`` (from ``mem_ld_valid``), where the setup of the same registers
+  ran out.
+
+The tile's SDC went back to minimum budgets of 0 at 6bf24c8.
+
+Edge stage in the tile
+----------------------
+
+``flow/edge_hold.tcl`` (stage ``7_edge``, 378c056) works on the globally routed tile with global-route parasitics:
+
+- ``lane_ld_ready[0..3]`` lose their port buffers (``input2377`` to ``input2380``), which gives the paths into the
+  clock gates the buffer's 25 to 36 ps at SS back.
+- For each of ``lane_ld_ready[0..3]`` and ``mem_ld_valid``, the hold paths below the port's worst hold plus 25 ps take
+  a chain of ``BUFx2_ASAP7_75t_R`` in front of one load pin. The pin is the one nearest the port whose paths keep the
+  port's worst setup and 60 ps, on a net whose driver keeps 90 ps, so the chains sit on the hold branches and never on
+  a path into a clock gate.
+- Only the new cells are legalized, and an incremental global route adds their nets.
+
+A first version worked on the routed tile (the ECO's database with its SPEF) and routed the new nets incrementally.
+The detailed router stopped there with DRT-1231 (``u_st_gather.g_lane[1].in_data[100]$_DFF_P_/SE`` has no access point),
+and it stops the same way on r13's untouched ``7_route.odb``, so the stage now runs before detailed routing.
+
+.. list-table:: Edge stage on r13's global route (global-route parasitics, flow SDC)
+   :header-rows: 1
+
+   * - Input
+     - Hold at FF, before
+     - after
+     - Setup into the clock gates at SS, before
+     - after
+   * - ``lane_ld_ready[0]``
+     - 30.4
+     - 56.4
+     - 6.9
+     - 53.0
+   * - ``lane_ld_ready[1]``
+     - 26.1
+     - 58.4
+     - 17.2
+     - 49.7
+   * - ``lane_ld_ready[2]``
+     - 39.4
+     - 65.8
+     - 3.2
+     - 48.8
+   * - ``lane_ld_ready[3]``
+     - 24.8
+     - 59.6
+     - 19.2
+     - 65.0
+   * - ``mem_ld_valid``
+     - 21.0
+     - 21.0
+     - 19.6
+     - 19.6
+
+32 cells at 13 pins, the farthest 8.9 um from its load. ``mem_ld_valid`` gains nothing: its hold paths end at
+``error_owed[*]`` and ``sts_error``, whose other inputs leave no setup for a chain, so the top buffers it.
+
+Top placed on the corrected views
+---------------------------------
+
+``make build/vlsu_top/8_1_global_route.odb TOP_THREADS=8`` at 6bf24c8, with r13's tile and its corrected views, after
+two fixes in the top flow (f01050e):
+
+- Placement no longer repairs hold on paths into or out of the tiles. With ideal clocks a tile's arcs count from its
+  pin, so its outputs read 44 ps early at FF, and r19's first placement stopped at the resizer's limit (RSZ-0060) with
+  7,709 buffers on 4,067 lane outputs. Those paths are repaired on the tree.
+- Hold repair on the tree may add buffers up to 40% (``TOP_HOLD_BUFFER_PCT``).
+
+.. list-table:: Top, r13's tile with the corrected views
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Setup WNS at SS (ps)
+     - Hold WNS at FF (ps)
+     - Notes
+   * - placement
+     - 15 min
+     - -28.9 (clamp enable into ``mem_st_data``)
+     - +9.6
+     - 33,730 cells, 3,389 um2; tile paths left out of hold
+   * - tree
+     - 32 min
+     - -23.8 (``acc_width[1]`` to ``desc_total[2]``)
+     - +0.4
+     - 1,665 endpoints, 1,835 hold buffers, tile inputs included
+   * - global route
+     - 23 min
+     - -25.8 (``lane_ld_ready[27]`` into ``u_tile_6``)
+     - -0.4
+     - overflow 0
+
+The tree leads each tile's ``clk`` by 243.6 to 246.3 ps at SS and 156.5 to 158.6 ps at FF. The setup miss left at
+global route is the case above: ``lane_ld_ready`` into the tiles' clock gates, which the edge stage is for.
+
+.. image:: r19_top_place.png
+
+Open
+----
+
+- The tile through detailed routing, ECO and final with the edge stage, its views, ``make check-views`` and a tile
+  sign-off run.
+- The top again from placement on those views, then routing, ECO, hold stage, final and a whole sign-off run.
+- ``mem_ld_valid`` and the data buses take their hold buffers at the top.
+- The VSS drop by sign-off's check: tried again on r18 (``signoff run ... --only ir``), 2.83%, still the tool row.
