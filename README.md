@@ -9,7 +9,7 @@ VDD_VEC. The kit is ASAP7 and the core clock is 943 ps at SS.
 ![Routed top, eight tiles under the always-on strip](runs/r18_top_hold.png)
 
 The design is not signed off. Both levels are routed to GDS. The tile is signed off (SIGNOFF PASS): run r12, and
-run r13, which rebuilt it from a clean checkout with `make signoff` and repeated r12 exactly. The last routed top is
+run r13, which rebuilt it from a clean checkout with `make signoff` and repeated r12 exactly. Both predate the tile flow's edge stage (378c056, run r19). The last routed top is
 r18 (runs/r18_top_hold.rst): r17's routed ECO with a hold stage on its extracted wires. Its whole sign-off run, the
 top's first, ends SIGNOFF OPEN: 29 checks pass, among them setup and hold in every
 mode, clocks, electrical, drc, lvs and routing, and the one open item is the VSS drop, held as a tool row. The own
@@ -18,12 +18,17 @@ checks on r18 pass (clamps, isolation, four-state reset, scan, spread drop) exce
 Two weaknesses stand beside that run:
 
 - The tile's timing views were lenient. write_timing_model sets the SDC's 5% derates aside, and the view session took
-  the tile's clk slew as 0 ps, against about 58 ps at FF from the top's clock gate. The FF view asked for 7 to 22 ps less
-  hold than the tile's netlist at its inputs. `flow/top/abstract_lib.tcl` now writes views whose input checks are
-  within 0.75 ps of the netlist's, and with them r18 misses hold at 4,048 tile input pins (worst -19.6 ps at FF) and
-  setup by 18.4 ps on paths that the tiles launch. r18 was built at 674a7c6 with the old views. A placement on the new ones
-  (the start of r19) stopped in hold repair at the resizer's buffer limit, since the tiles' clocks, balanced against the
-  old views' insertion, now capture 24.5 ps later at SS.
+  the tile's clk slew as 0 ps, against about 58 ps at FF from the top's clock gate. `flow/top/abstract_lib.tcl` now
+  writes views whose input checks are within 0.75 ps of the netlist's, and with them r18 misses hold at 4,048 tile
+  input pins (worst -19.6 ps at FF) and setup by 18.4 ps on paths that the tiles launch. r18 was built at 674a7c6
+  with the old views. Run r19 (runs/r19_edge.rst) traced the misses to the top's clock: its port budgets count from
+  one register whose clock shares only the root with each tile's, so the 5% derates cost a lane pin about 60 ps of
+  hold at FF and 45 to 56 ps of setup at SS against the tile's own frame. The top buffers the data buses. On
+  `lane_ld_ready` the window is too short at the pin, so the tile flow has a new edge stage between global and
+  detailed routing: the port buffers of `lane_ld_ready` go and delay chains sit on its hold branches, away from the
+  clock-gate enables (+26 to +35 ps of hold and +30 to +46 ps of setup on r13's global route). The top, placed, treed
+  and globally routed on the corrected views with r13's tile, ends at -25.8 ps of setup (`lane_ld_ready` into the
+  tiles) and -0.4 ps of hold, with 0 overflow. The tile with the edge stage and the top on its views are the next runs.
 - Sign-off's drop check puts a tile's current at the centres of its pin stripes and reads VSS at 2.83%. With each
   tile's power spread over the cuts onto its pins, our own check (`make check-ir-spread`) reads 0.84%. The item is held
   as a tool row in `signoff/pending`.
