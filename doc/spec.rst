@@ -364,12 +364,12 @@ Clocking
   tile (``pwr_tile``'s clock enable), which drives the tile's ``clk`` pin at the centre of its north edge.
 * The top's tree reaches each tile pin early by the tile's own insertion delay, read from the tile's abstract, so tile port
   registers and top registers share one mean arrival. The hold of the 1,100 tile port inputs depends on this match.
-* The match is not exact for hold. The top's port budgets count from one top register, whose clock path shares only the
-  root with each tile's ``clk``. The 5% derates on both paths and the tiles' later clock put the top's earliest data at a
-  tile pin up to 60 ps ahead of the tile's own mean at FF (run r18). The top adds hold buffers on the lane and memory
-  data buses where a copy misses. On ``lane_ld_ready`` the same derates also take about 36 ps of its setup into the
-  tile's clock gates at SS, so its window at the pin is about 7 ps short, and a buffer at either level moves the miss
-  from hold to setup (run r19).
+* The match is not exact. The top's port budgets count from one top register, whose clock path shares only the root
+  with each tile's ``clk``, so the 5% derates act on about 400 ps of clock on each side. Against the tile's own frame a
+  lane or memory pin loses about 60 ps of hold at FF and 45 to 72 ps of setup at SS (run r19). The top adds hold buffers
+  on the data buses where a copy misses. ``lane_ld_ready`` and ``mem_ld_valid`` have no room for them, so the tile's
+  edge stage puts delay chains on their hold branches, away from the clock-gate enables, and their maximum input
+  budgets in the tile carry the setup cost (450 and 550 ps).
 * ``ring_clk`` feeds only the ring, through ``vlsu_clock_mux``, which selects ``clk`` when ``test_mode`` is high.
 * In ``func`` the ring and core domains are asynchronous. Each crossing is a handshake synchronizer, bounded to one core
   period (datapath only) with no hold relation.

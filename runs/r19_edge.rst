@@ -166,11 +166,94 @@ global route is the case above: ``lane_ld_ready`` into the tiles' clock gates, w
 
 .. image:: r19_top_place.png
 
+Tile with the edge stage
+------------------------
+
+``make tile-final`` at 378c056 (8 threads), from r13's global route. Detailed routing took 1 h 56 min, 51 minutes of it
+beside a CI run, and ended with 0 markers. The ECO swapped 121 cells (setup WNS +30.7 ps in func on the routed SPEF)
+and made 2 cells slower for hold. The final tile has 49,817 cells (r13: 49,789), 6,342.4 um2 and 65.2%, hold +6.8 ps
+at FF and setup -10.0 ps at SS on the flow SDC, whose ``scan_en`` paths are timed at 943 ps (r13: the same -10.0 ps).
+``make check-views`` passes on its new views at SS, TT and FF (worst 0.49 ps).
+
+.. list-table:: The routed tile alone, func SDC, extracted (ps)
+   :header-rows: 1
+
+   * - Input
+     - Hold at FF, r13
+     - r19
+     - Setup into the clock gates at SS, r13
+     - r19
+   * - ``lane_ld_ready[0]``
+     - 32.9
+     - 70.0
+     - 42.6
+     - 24.7
+   * - ``lane_ld_ready[1]``
+     - 35.2
+     - 68.8
+     - 29.2
+     - 22.6
+   * - ``lane_ld_ready[2]``
+     - 38.8
+     - 75.4
+     - 51.3
+     - 24.0
+   * - ``lane_ld_ready[3]``
+     - 38.5
+     - 75.4
+     - 19.0
+     - 28.1
+   * - ``mem_ld_valid``
+     - 14.3
+     - 13.8
+     - 51.3
+     - 51.4
+
+The hold gain held through routing. The setup gain did not: without the port buffer the clock-gate paths no longer fell
+under the ECO's 25 ps margin, so their cells kept the L and R flavours, where r13's ECO had put nine of them on SL (lane 2). The
+tile's own frame asks for no more than that margin.
+
+We timed the top's global route of this run with the new views (same layout, global-route parasitics):
+
+.. list-table:: Top at global route, tile pins (worst of 8 copies)
+   :header-rows: 1
+
+   * - Pins
+     - Setup at SS, r13's views
+     - new views
+     - Hold at FF, r13's views
+     - new views
+   * - ``lane_ld_ready``
+     - -25.8
+     - -25.9
+     - +6.8
+     - +44.2
+   * - ``mem_ld_valid``
+     - -19.9
+     - -20.2
+     - +5.3
+     - +5.1
+   * - ``lane_st_data``
+     - +140.7
+     - +137.2
+     - +7.2
+     - +5.7
+   * - ``mem_ld_data``
+     - +83.9
+     - +82.8
+     - +7.1
+     - +7.6
+
+So the two setup misses that are left need the tile to carry the top's cost in its budgets. At 6c6bc2d the tile's
+maximum input budgets are 450 ps on ``lane_ld_ready`` (390 plus the 56 ps that the derates take at SS, rounded up) and
+550 ps on ``mem_ld_valid`` (475 plus 72 ps, rounded up), and the tile runs again from placement.
+
+.. image:: r19_tile_route.png
+
 Open
 ----
 
-- The tile through detailed routing, ECO and final with the edge stage, its views, ``make check-views`` and a tile
-  sign-off run.
+- The tile on the new budgets through detailed routing, ECO and final, its views and a tile sign-off run.
 - The top again from placement on those views, then routing, ECO, hold stage, final and a whole sign-off run.
 - ``mem_ld_valid`` and the data buses take their hold buffers at the top.
 - The VSS drop by sign-off's check: tried again on r18 (``signoff run ... --only ir``), 2.83%, still the tool row.

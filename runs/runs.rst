@@ -238,3 +238,14 @@ both on global-route parasitics with ideal clocks until a clock tree exists. Ove
      - not routed
      - 33,730 placed, before the tree
      - 3,389
+   * - :doc:`r19_edge`
+     - 378c056
+     - tile
+     - GDS, with the edge stage
+     - -10.0 (flow SDC, ``scan_en`` at 943 ps)
+     - -16.9
+     - +6.8
+     - 0
+     - 0 router markers
+     - 49,817
+     - 6,342
