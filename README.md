@@ -9,7 +9,7 @@ VDD_VEC. The kit is ASAP7 and the core clock is 943 ps at SS.
 ![Routed top, eight tiles under the always-on strip](runs/r18_top_hold.png)
 
 The design is not signed off. Both levels are routed to GDS. The tile is signed off (SIGNOFF PASS): run r12, and
-run r13, which rebuilt it from a clean checkout with `make signoff` and repeated r12 exactly. Both predate the tile flow's edge stage (378c056, run r19). The last routed top is
+run r13, which rebuilt it from a clean checkout with `make signoff` and repeated r12 exactly. Both predate the tile flow's edge stage (378c056, run r19) and the tile budgets of 6c6bc2d, and the tile as the present flow builds it has not been signed off yet. The last routed top is
 r18 (runs/r18_top_hold.rst): r17's routed ECO with a hold stage on its extracted wires. Its whole sign-off run, the
 top's first, ends SIGNOFF OPEN: 29 checks pass, among them setup and hold in every
 mode, clocks, electrical, drc, lvs and routing, and the one open item is the VSS drop, held as a tool row. The own
@@ -26,9 +26,11 @@ Two weaknesses stand beside that run:
   hold at FF and 45 to 56 ps of setup at SS against the tile's own frame. The top buffers the data buses. On
   `lane_ld_ready` the window is too short at the pin, so the tile flow has a new edge stage between global and
   detailed routing: the port buffers of `lane_ld_ready` go and delay chains sit on its hold branches, away from the
-  clock-gate enables (+26 to +35 ps of hold and +30 to +46 ps of setup on r13's global route). The top, placed, treed
-  and globally routed on the corrected views with r13's tile, ends at -25.8 ps of setup (`lane_ld_ready` into the
-  tiles) and -0.4 ps of hold, with 0 overflow. The tile with the edge stage and the top on its views are the next runs.
+  clock-gate enables. Routed, it gives `lane_ld_ready` 37 ps more hold at FF (r19's tile), but its setup into the
+  clock gates stopped at the tile ECO's 25 ps margin. The top, placed, treed and globally routed on the corrected views,
+  ends at -25.9 ps of setup on `lane_ld_ready` and -20.2 ps on `mem_ld_valid` into the tiles, hold -0.4 ps, overflow
+  0. The tile's maximum budgets on those two inputs now carry the top's cost (450 and 550 ps), and the tile and then the
+  top run again.
 - Sign-off's drop check puts a tile's current at the centres of its pin stripes and reads VSS at 2.83%. With each
   tile's power spread over the cuts onto its pins, our own check (`make check-ir-spread`) reads 0.84%. The item is held
   as a tool row in `signoff/pending`.
