@@ -368,8 +368,8 @@ Clocking
   with each tile's ``clk``, so the 5% derates act on about 400 ps of clock on each side. Against the tile's own frame a
   lane or memory pin loses about 60 ps of hold at FF and 45 to 72 ps of setup at SS (run r19). The top adds hold buffers
   on the data buses where a copy misses. ``lane_ld_ready`` and ``mem_ld_valid`` have no room for them, so the tile's
-  edge stage puts delay chains on their hold branches, away from the clock-gate enables, and their maximum input
-  budgets in the tile carry the setup cost (450 and 550 ps).
+  edge stage puts delay chains on their hold branches, away from the clock-gate enables. Their setup into the tile's
+  clock gates is still short at the top by about 26 and 20 ps (run r19).
 * ``ring_clk`` feeds only the ring, through ``vlsu_clock_mux``, which selects ``clk`` when ``test_mode`` is high.
 * In ``func`` the ring and core domains are asynchronous. Each crossing is a handshake synchronizer, bounded to one core
   period (datapath only) with no hold relation.

@@ -244,16 +244,23 @@ We timed the top's global route of this run with the new views (same layout, glo
      - +7.1
      - +7.6
 
-So the two setup misses that are left need the tile to carry the top's cost in its budgets. At 6c6bc2d the tile's
-maximum input budgets are 450 ps on ``lane_ld_ready`` (390 plus the 56 ps that the derates take at SS, rounded up) and
-550 ps on ``mem_ld_valid`` (475 plus 72 ps, rounded up), and the tile runs again from placement.
+The two setup misses that are left are the top's cost on paths that the tile's own frame no longer asks it to
+shorten. We tried carrying that cost in the tile's maximum input budgets (6c6bc2d: 450 ps on ``lane_ld_ready``, 390 plus
+the 56 ps, and 550 ps on ``mem_ld_valid``, 475 plus 72 ps). Run from placement, the tile reached -71.2 ps of setup after
+its tree and -78.8 ps (TNS -483.6 ps) after global routing and the edge stage, all on ``mem_ld_valid`` into the load
+buffer's clock gates (``u_ld_buffer.g_entry[0].g_part[2].u_cg``): seven L-flavour cells, 214 ps at SS, into a gate
+clocked 165 ps ahead of the tile's mean. We stopped it in detailed routing and went back to 378c056's budgets, so the
+built tile is the one above. ``lane_ld_ready`` alone at 450 ps was not tried.
 
 .. image:: r19_tile_route.png
 
 Open
 ----
 
-- The tile on the new budgets through detailed routing, ECO and final, its views and a tile sign-off run.
+- ``lane_ld_ready`` at the top needs about 26 ps more setup into the tiles' clock gates and ``mem_ld_valid`` about 20 ps.
+  Next to try: ``lane_ld_ready`` alone at a 450 ps budget, and for ``mem_ld_valid`` the clock gates of the load buffer
+  clocked later or its enable logic restructured.
+- A tile sign-off run on this tile.
 - The top again from placement on those views, then routing, ECO, hold stage, final and a whole sign-off run.
 - ``mem_ld_valid`` and the data buses take their hold buffers at the top.
 - The VSS drop by sign-off's check: tried again on r18 (``signoff run ... --only ir``), 2.83%, still the tool row.

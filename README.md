@@ -9,7 +9,7 @@ VDD_VEC. The kit is ASAP7 and the core clock is 943 ps at SS.
 ![Routed top, eight tiles under the always-on strip](runs/r18_top_hold.png)
 
 The design is not signed off. Both levels are routed to GDS. The tile is signed off (SIGNOFF PASS): run r12, and
-run r13, which rebuilt it from a clean checkout with `make signoff` and repeated r12 exactly. Both predate the tile flow's edge stage (378c056, run r19) and the tile budgets of 6c6bc2d, and the tile as the present flow builds it has not been signed off yet. The last routed top is
+run r13, which rebuilt it from a clean checkout with `make signoff` and repeated r12 exactly. Both predate the tile flow's edge stage (378c056, run r19), and the tile as the present flow builds it (r19) has not been signed off yet. The last routed top is
 r18 (runs/r18_top_hold.rst): r17's routed ECO with a hold stage on its extracted wires. Its whole sign-off run, the
 top's first, ends SIGNOFF OPEN: 29 checks pass, among them setup and hold in every
 mode, clocks, electrical, drc, lvs and routing, and the one open item is the VSS drop, held as a tool row. The own
@@ -29,8 +29,8 @@ Two weaknesses stand beside that run:
   clock-gate enables. Routed, it gives `lane_ld_ready` 37 ps more hold at FF (r19's tile), but its setup into the
   clock gates stopped at the tile ECO's 25 ps margin. The top, placed, treed and globally routed on the corrected views,
   ends at -25.9 ps of setup on `lane_ld_ready` and -20.2 ps on `mem_ld_valid` into the tiles, hold -0.4 ps, overflow
-  0. The tile's maximum budgets on those two inputs now carry the top's cost (450 and 550 ps), and the tile and then the
-  top run again.
+  0. Carrying that cost in the tile's maximum budgets (550 ps on `mem_ld_valid`) left the tile at -78.8 ps at global
+  route, so it was undone; the two misses are open.
 - Sign-off's drop check puts a tile's current at the centres of its pin stripes and reads VSS at 2.83%. With each
   tile's power spread over the cuts onto its pins, our own check (`make check-ir-spread`) reads 0.84%. The item is held
   as a tool row in `signoff/pending`.
