@@ -28,9 +28,9 @@ Two weaknesses stand beside that run:
   detailed routing: the port buffers of `lane_ld_ready` go and delay chains sit on its hold branches, away from the
   clock-gate enables. Routed, it gives `lane_ld_ready` 37 ps more hold at FF (r19's tile), but its setup into the
   clock gates stopped at the tile ECO's 25 ps margin. The top, placed, treed and globally routed on the corrected views,
-  ends at -25.9 ps of setup on `lane_ld_ready` and -20.2 ps on `mem_ld_valid` into the tiles, hold -0.4 ps, overflow
-  0. Carrying that cost in the tile's maximum budgets (550 ps on `mem_ld_valid`) left the tile at -78.8 ps at global
-  route, so it was undone; the two misses are open.
+  ends at -25.9 ps of setup on `lane_ld_ready` and -20.2 ps on `mem_ld_valid` into the tiles, hold -0.4 ps and no
+  overflow. Carrying that cost in the tile's maximum budgets (550 ps on `mem_ld_valid`) left the tile at -78.8 ps at
+  global route, so it was undone, and the two misses are open.
 - Sign-off's drop check puts a tile's current at the centres of its pin stripes and reads VSS at 2.83%. With each
   tile's power spread over the cuts onto its pins, our own check (`make check-ir-spread`) reads 0.84%. The item is held
   as a tool row in `signoff/pending`.
