@@ -75,6 +75,11 @@ check-flat-cases:
 	  ^FAIL setup/func/SS: WNS -12.5 ps)
 	$(call flat_fails,stopped_session,$(FLAT_CHECK) --judge-report tests/cases/flat/report_stopped.txt,\
 	  ^FAIL session/shift/FF: stopped after reading the parasitics)
+	$(call flat_fails,tile_reference,$(FLAT_CHECK) --judge-report tests/cases/flat/report_tile_reference.txt,\
+	  ^FAIL reference/func/SS: clk counts from u_tile_1/[^ ]+ at [0-9.]+ ps inside u_tile_1)
+	$(call flat_fails,reference_moved,$(FLAT_CHECK) --judge-report tests/cases/flat/report_reference_moved.txt \
+	  --signoff-facts tests/cases/flat/signoff_facts_func_SS.tsv,\
+	  ^FAIL signoff_reference/func/SS: clk counts from [^ ]+ at [0-9.]+ ps where sign-off counts from)
 	$(call flat_fails,slvt_over,$(FLAT_MEASURE) --judge-figures tests/cases/flat/measure_slvt_over.tsv,\
 	  ^FAIL slvt_cells_pct/top: 35.200 %)
 	$(call flat_fails,slew_over,$(FLAT_MEASURE) --judge-figures tests/cases/flat/measure_slew_over.tsv,\

@@ -10,6 +10,11 @@ from sessions import CORNERS, DEVELOPMENT, TILES_STOPPED, ReportError  # noqa: E
 UNLINKED_ALLOWED = 0
 TABLE_PATHS = 5    # crossing paths in the table for each session and direction; the session reports hold more
 
+# The flat session and sign-off's top run time the same top tree with the same
+# SPEF. Only the tiles' clk pins load it differently (a Liberty pin in sign-off,
+# the tile's own clock net here), so the reference latencies agree closely.
+REFERENCE_TOLERANCE_PS = 0.1
+
 
 class Checks:
     def __init__(self):
@@ -70,6 +75,8 @@ def judge_session(checks, report, tiles, development):
         checks.check(f"{check}/{name}", worst is not None and worst >= 0,
                      "no path timed" if worst is None else f"WNS {ps(worst)} ps, TNS {ps(total)} ps")
 
+    judge_reference(checks, report, tiles)
+
     stopped = mode in TILES_STOPPED
     top_registers, top_unclocked = report["registers"]["top"]
     tile_registers, tile_unclocked = report["registers"]["tile"]
@@ -87,6 +94,98 @@ def judge_session(checks, report, tiles, development):
         worst = min(timed, key=lambda path: path["slack"])
         checks.check(f"crossing/{direction}/{name}", worst["slack"] >= 0,
                      f"worst {worst['check']} {ps(worst['slack'])} ps, {worst['start']} to {worst['end']}")
+
+
+# PORT BUDGET REFERENCE
+def inside(name, tiles):
+    return next((tile for tile in tiles if name.startswith(f"{tile}/")), None)
+
+
+def judge_reference(checks, report, tiles):
+    mode, corner, _ = report["session"]
+    if not report["reference"]:
+        checks.check(f"reference/{mode}/{corner}", False, "no port budget counts from a register")
+        return
+    faults = []
+    texts = []
+    for clock, entries in sorted(report["reference"].items()):
+        if len(entries) > 1:
+            faults.append(f"{clock} counts from {len(entries)} registers: " + " ".join(entry["pin"] for entry in entries))
+            continue
+        entry = entries[0]
+        tile = inside(entry["pin"], tiles)
+        if tile:
+            faults.append(f"{clock} counts from {entry['pin']} at {ps(entry['latency'])} ps inside {tile} "
+                          f"(mean of {entry['registers']} registers {ps(entry['mean'])} ps)")
+        texts.append(f"{clock} from {entry['pin']} at {ps(entry['latency'])} ps, "
+                     f"the mean of {entry['registers']} registers {ps(entry['mean'])} ps")
+    checks.check(f"reference/{mode}/{corner}", not faults, "; ".join(faults or texts))
+
+
+def signoff_references(path):
+    """Each clock's reference pin and latency and its sinks' latencies, from sign-off's timing facts (ps)."""
+    if not os.path.isfile(path):
+        raise ReportError(f"sign-off's timing facts {path} are missing")
+    references, sinks = {}, {}
+    with open(path) as file:
+        for number, line in enumerate(file, 1):
+            if not line.startswith(("reference\t", "sink\t")):
+                continue
+            fields = line.rstrip("\n").split("\t")
+            try:
+                value = float(fields[3]) * 1000
+            except (IndexError, ValueError):
+                value = None
+            if len(fields) != 4 or value is None:
+                raise ReportError(f"{path}:{number}: line not understood: {line.strip()[:200]}")
+            if fields[0] == "reference":
+                references.setdefault(fields[1], []).append((fields[2], value))
+            else:
+                sinks.setdefault(fields[1], []).append(value)
+    if not references:
+        raise ReportError(f"{path} names no reference pin")
+    return references, sinks
+
+
+def compare_reference(checks, lines, report, path):
+    mode, corner, _ = report["session"]
+    name = f"signoff_reference/{mode}/{corner}"
+    try:
+        signoff, sinks = signoff_references(path)
+    except ReportError as error:
+        checks.check(name, False, str(error))
+        return
+    faults = []
+    texts = []
+    for clock in sorted(set(signoff) | set(report["reference"])):
+        flat = report["reference"].get(clock, [])
+        theirs = signoff.get(clock, [])
+        if len(flat) != 1 or len(theirs) != 1:
+            faults.append(f"{clock} has {len(flat)} reference registers here and {len(theirs)} in sign-off")
+            continue
+        entry = flat[0]
+        pin, latency = theirs[0]
+        mean = statistics.mean(sinks[clock]) if sinks.get(clock) else None
+        count = len(sinks.get(clock, []))
+        figures = [entry["latency"], latency, entry["mean"], mean]
+        lines.append(f"{mode:7} {corner:6} {clock:9} " + " ".join("    none" if value is None else f"{value:8.2f}"
+                                                                  for value in figures)
+                     + f" {entry['registers']:>6} {count:>6}  {entry['pin']}"
+                     + ("" if entry["pin"] == pin else f" (sign-off: {pin})"))
+        if entry["pin"] != pin:
+            faults.append(f"{clock} counts from {entry['pin']} at {ps(entry['latency'])} ps where sign-off counts "
+                          f"from {pin} at {ps(latency)} ps")
+        elif abs(entry["latency"] - latency) > REFERENCE_TOLERANCE_PS:
+            faults.append(f"{clock} reference {pin} at {ps(entry['latency'])} ps where sign-off has {ps(latency)} ps, "
+                          f"more than {REFERENCE_TOLERANCE_PS} ps apart")
+        elif mean is None or count != entry["registers"] or abs(entry["mean"] - mean) > REFERENCE_TOLERANCE_PS:
+            faults.append(f"{clock} mean of {entry['registers']} registers {ps(entry['mean'])} ps where sign-off "
+                          f"has {count} at {ps(mean)} ps")
+        else:
+            texts.append(f"{clock} from {pin} at {ps(entry['latency'])} ps (sign-off {ps(latency)} ps), "
+                         f"mean of {count} registers {ps(entry['mean'])} ps (sign-off {ps(mean)} ps)")
+    checks.check(name, not faults, "; ".join(faults) if faults else
+                 "; ".join(texts) + f", within {REFERENCE_TOLERANCE_PS} ps")
 
 
 # DERATES AND UNCERTAINTY
@@ -175,7 +274,7 @@ def compare_hold(checks, lines, mode, tile_mode, directory, facts):
 
 
 # TABLE
-def write_table(path, found, arguments, reports, crossing_lines, hold_lines):
+def write_table(path, found, arguments, reports, reference_lines, crossing_lines, hold_lines):
     with open(path, "w") as file:
         file.write("Flat timing of vlsu_top with eight copies of vlsu_tile\n")
         file.write(f"top netlist {found['top_netlist']}, tile netlist {found['tile_netlist']}\n")
@@ -190,6 +289,10 @@ def write_table(path, found, arguments, reports, crossing_lines, hold_lines):
                 continue
             setup, hold = report["slack"]["setup"], report["slack"]["hold"]
             file.write(f"{mode:7} {corner:6} {ps(setup[0]):>10} {ps(setup[1]):>12} {ps(hold[0]):>10} {ps(hold[1]):>12}\n")
+        file.write("\nPort budget reference against sign-off's top run (ps)\n")
+        file.write(f"{'mode':7} {'corner':6} {'clock':9} {'latency':>8} {'sign-off':>8} {'mean':>8} {'sign-off':>8} "
+                   f"{'sinks':>6} {'sign-off':>6}  register\n")
+        file.writelines(line + "\n" for line in reference_lines)
         file.write("\nWorst paths across the tile boundary (setup at SS, hold at FF), slack in ps\n")
         file.writelines(line + "\n" for line in crossing_lines)
         file.write("\nHold inside the tiles (FF), against the tile's own sign-off run (ps)\n")
@@ -202,6 +305,8 @@ def main():
     parser = argparse.ArgumentParser()
     sessions.add_arguments(parser)
     parser.add_argument("--judge-report", help="judge one session report as it stands, without running sta")
+    parser.add_argument("--signoff-facts", help="with --judge-report: sign-off's sta.tsv of the report's mode and "
+                                                "corner, whose port budget reference the report must match")
     arguments = parser.parse_args()
     checks = Checks()
 
@@ -212,6 +317,8 @@ def main():
             checks.check("report", False, str(error))
         else:
             judge_session(checks, report, arguments.tiles, arguments.without_top_run)
+            if arguments.signoff_facts and not report["stopped"]:
+                compare_reference(checks, [], report, arguments.signoff_facts)
         print(f"flat timing: {checks.failed} checks failed")
         sys.exit(1 if checks.failed else 0)
 
@@ -221,6 +328,7 @@ def main():
     sessions.run_sessions(arguments, found)
 
     reports = {}
+    reference_lines = []
     crossing_lines = []
     hold_lines = []
     for mode in found["modes"]:
@@ -239,8 +347,11 @@ def main():
             judge_session(checks, report, arguments.tiles, arguments.without_top_run)
             if report["stopped"]:
                 continue
-            for clock, pin in sorted(report["reference"].items()):
-                checks.note(f"reference/{mode}/{corner}", f"port delays on {clock} count from {pin}")
+            if arguments.without_top_run:
+                checks.note(f"signoff_reference/{mode}/{corner}", "not compared, there is no top run")
+            else:
+                compare_reference(checks, reference_lines, report,
+                                  os.path.join(arguments.top_out, "timing", mode, corner, "sta.tsv"))
             for path in [path for path in report["cross"] if path["direction"] == "top_to_tile"][:TABLE_PATHS] + \
                     [path for path in report["cross"] if path["direction"] == "tile_to_top"][:TABLE_PATHS]:
                 crossing_lines.append(f"{mode:7} {corner:3} {path['direction']:12} {path['check']:6} "
@@ -260,7 +371,7 @@ def main():
 
     os.makedirs(arguments.work, exist_ok=True)
     table = os.path.join(arguments.work, "flat_timing.txt")
-    write_table(table, found, arguments, reports, crossing_lines, hold_lines)
+    write_table(table, found, arguments, reports, reference_lines, crossing_lines, hold_lines)
     print(f"table: {table}")
     if arguments.without_top_run:
         print(DEVELOPMENT)

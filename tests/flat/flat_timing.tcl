@@ -198,6 +198,22 @@ foreach {name value} [list SIGNOFF_MODE $mode SIGNOFF_CORNER $corner SIGNOFF_ROL
   set ::$name $value
   set ::env($name) $value
 }
+
+# Sign-off's top run reads each tile as a macro, which sdc.tcl leaves out of
+# the mean clock arrival. Its procs call sta::all_registers, and Tcl resolves
+# that name in ::clock_arrival::sta ahead of ::sta, so this proc gives them the
+# top's own registers alone while every other caller still sees all of them.
+namespace eval ::clock_arrival::sta {
+  proc all_registers {args} {
+    lmap item [::sta::all_registers {*}$args] {
+      if {[::side [get_full_name $item]] ne "top"} {
+        continue
+      }
+      set item
+    }
+  }
+}
+
 cd $::env(FLAT_ROOT)
 foreach sdc $::env(FLAT_SDC) {
   source $sdc
@@ -211,10 +227,18 @@ foreach clock [all_clocks] {
 set_operating_conditions -analysis_type on_chip_variation
 set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
+
+# PORT BUDGET REFERENCE
+# The register that each clock's port budgets count from, its latency and the
+# mean over the registers it stands for, measured as sign-off records them.
 foreach key [lsort [array names ::clock_arrival::chosen]] {
-  lassign [split $key ,] clock pin
-  record reference $clock $pin
+  regexp {^([^,]+),(.*)$} $key -> clock label
+  set pin $::clock_arrival::chosen($key)
+  lassign [::clock_arrival::measure $clock] name pins means
+  set latency [lindex [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] $clock] 1]
+  record reference $clock $label [ps $latency] [ps [lindex $means 1]] [dict size $pins]
 }
+namespace delete ::clock_arrival::sta
 
 # SLACK
 foreach {side word} {max setup min hold} {

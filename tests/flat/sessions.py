@@ -292,7 +292,7 @@ RECORDS = {
     "tile": r"(u_tile_\d+)\t(\S+)\t(\d+)",
     "spef": r"(top|u_tile_\d+)\t(\S+)",
     "annotation": r"(top|tile)\t(top|tile)\t(\d+)|unloaded\t(\d+)",
-    "reference": r"(\S+)\t(\S+)",
+    "reference": r"(\S+)\t(\S+)\t(-?\d+\.\d+)\t(-?\d+\.\d+)\t(\d+)",
     "slack": r"(setup|hold)\t(-?\d+\.\d+|none)\t(-?\d+\.\d+|none)",
     "registers": r"(top|tile)\t(\d+)\t(\d+)",
     "clocks": r"(\d+)",
@@ -335,7 +335,9 @@ def read_report(path):
                 key = (values[0], values[1]) if values[0] else "unloaded"
                 report["annotation"][key] = int(values[2] if values[0] else values[3])
             elif kind == "reference":
-                report["reference"][values[0]] = values[1]
+                report["reference"].setdefault(values[0], []).append(
+                    {"pin": values[1], "latency": float(values[2]), "mean": float(values[3]),
+                     "registers": int(values[4])})
             elif kind == "slack":
                 report["slack"][values[0]] = tuple(None if value == "none" else float(value) for value in values[1:])
             elif kind == "registers":
