@@ -2,6 +2,7 @@
   "top": "vlsu_top",
   "files": [
     "rtl/vlsu_clock_gate.sv",
+    "rtl/vlsu_late_and.sv",
     "rtl/vlsu_clock_mux.sv",
     "rtl/vlsu_reset_sync.sv",
     "rtl/vlsu_sync.sv",

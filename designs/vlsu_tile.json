@@ -2,6 +2,7 @@
   "top": "vlsu_tile",
   "files": [
     "rtl/vlsu_clock_gate.sv",
+    "rtl/vlsu_late_and.sv",
     "rtl/ld_buffer.sv",
     "rtl/ld_rotate.sv",
     "rtl/ld_deal.sv",

@@ -38,6 +38,11 @@ Tile pipeline
 Both directions have four stages and run at the same time. Every register bank sits behind a ``vlsu_clock_gate`` enabled by
 its stage's valid and stall.
 
+Two inputs reach clock-gate enables in the cycle they arrive: ``lane_ld_ready`` (lane output registers and skid entry) and
+``mem_ld_valid`` (port register and buffer entries). Both come late from the top, so the last gates of those enables are
+kit cells, which synthesis keeps as written. ``ld_deal`` has two OAI22, a NOR3 and an OA21, and ``ld_buffer`` one
+``vlsu_late_and`` (a kit AND2) for each enable. The late input passes at most two gates, behind terms from registers.
+
 ==========  ==========================================================  =============================================================
 Stage       Load path                                                   Store path
 ==========  ==========================================================  =============================================================

@@ -171,7 +171,14 @@ module ld_buffer #(
   endfunction
 
   assign held = buf_count + {2'b0, port_live};
-  assign arrive = mem_ld_valid & link_up & (out_count != 3'd0);
+  // mem_ld_valid arrives late from the top, so each clock-gate enable takes it in
+  // its last gate, behind terms from registers.
+  vlsu_late_and u_arrive (
+    .late  (mem_ld_valid),
+    .early (link_up & (out_count != 3'd0)),
+    .y     (arrive)
+  );
+
   assign drop = mem_ld_valid & ~arrive;
   assign free_count = {issue & free_two, issue & ~free_two};
   assign port_freed = issue & port_live & ((buf_count == 3'd0) | ((buf_count == 3'd1) & free_two));
@@ -218,14 +225,22 @@ module ld_buffer #(
     assign port_data[q*128 +: 128] = data;
   end
 
+  logic [LB_DEPTH-1:0] entry_move;
+
   for (genvar i = 0; i < LB_DEPTH; i++) begin : g_entry
+    vlsu_late_and u_move (
+      .late  (mem_ld_valid),
+      .early (link_up & (out_count != 3'd0) & port_live & ~port_freed & (buf_write == 2'(i))),
+      .y     (entry_move[i])
+    );
+
     for (genvar q = 0; q < 4; q++) begin : g_part
       logic         gclk;
       logic [127:0] data;
 
       vlsu_clock_gate u_cg (
         .clk     (clk),
-        .en      (move & (buf_write == i)),
+        .en      (entry_move[i]),
         .scan_en (scan_en),
         .gclk    (gclk)
       );

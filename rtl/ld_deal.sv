@@ -63,9 +63,42 @@ module ld_deal (
   logic out_load;
   logic skid_load;
 
-  assign taken = &(~lane_ld_valid | lane_ld_ready);
-  assign out_load = taken & (stall | s3_valid);
-  assign skid_load = ~stall & s3_valid & ~taken;
+  // lane_ld_ready arrives late from the top, so the clock-gate enables are kit
+  // cells that take it in two levels, behind terms from registers.
+  logic wait_low;                       // lane 0 or 1 holds a beat that is not taken
+  logic wait_high;                      // lane 2 or 3 likewise
+
+  OAI22xp5_ASAP7_75t_R u_wait_low (
+    .A1 (~lane_ld_valid[0]),
+    .A2 (lane_ld_ready[0]),
+    .B1 (~lane_ld_valid[1]),
+    .B2 (lane_ld_ready[1]),
+    .Y  (wait_low)
+  );
+
+  OAI22xp5_ASAP7_75t_R u_wait_high (
+    .A1 (~lane_ld_valid[2]),
+    .A2 (lane_ld_ready[2]),
+    .B1 (~lane_ld_valid[3]),
+    .B2 (lane_ld_ready[3]),
+    .Y  (wait_high)
+  );
+
+  NOR3x1_ASAP7_75t_R u_out_load (
+    .A (wait_low),
+    .B (wait_high),
+    .C (~(stall | s3_valid)),
+    .Y (out_load)
+  );
+
+  OA21x2_ASAP7_75t_R u_skid_load (
+    .A1 (wait_low),
+    .A2 (wait_high),
+    .B  (~stall & s3_valid),
+    .Y  (skid_load)
+  );
+
+  assign taken = ~wait_low & ~wait_high;
   assign stall_next = (stall | s3_valid) & ~taken;
 
   logic [3:0] lane_valid_next;

@@ -104,7 +104,7 @@ name = "vlsu_tile"
 lef = "$tile_views/vlsu_tile.lef"
 gds = "build/vlsu_tile/8_final.gds"
 lib = { slow = "$tile_views/vlsu_tile_SS.lib", typical = "$tile_views/vlsu_tile_TT.lib", fast = "$tile_views/vlsu_tile_FF.lib" }
-model = ["rtl/vlsu_clock_gate.sv", "rtl/ld_buffer.sv", "rtl/ld_rotate.sv", "rtl/ld_deal.sv", "rtl/st_gather.sv", "rtl/st_rotate.sv", "rtl/st_link.sv", "rtl/vlsu_tile.sv"]
+model = ["rtl/vlsu_clock_gate.sv", "rtl/vlsu_late_and.sv", "rtl/ld_buffer.sv", "rtl/ld_rotate.sv", "rtl/ld_deal.sv", "rtl/st_gather.sv", "rtl/st_rotate.sv", "rtl/st_link.sv", "rtl/vlsu_tile.sv"]
 
 # CROSSINGS
 [[crossing]]
