@@ -35,7 +35,10 @@ proc budget {direction delay ports} {
 
 # memory load link
 # top's 425 ps plus 50 ps for the 46 um run down the strip
-budget input 475 [get_ports {mem_ld_valid mem_ld_data[*]}]
+budget input 475 [get_ports {mem_ld_data[*]}]
+# The top's clock derates take about 72 ps of mem_ld_valid's setup at SS against
+# this frame (run r19), and the valid has no buffer to spare at the top.
+budget input 550 [get_ports mem_ld_valid]
 # top's 425 ps plus 65 ps for the clamp and 46 um of strip
 budget output 490 [get_ports mem_ld_credit]
 
@@ -47,7 +50,10 @@ budget input 475 [get_ports mem_st_credit]
 
 # lane ports
 # top's 380 ps plus 10 ps, as the top's lane pins sit right under the tile's
-budget input 390 [get_ports {lane_ld_ready[*] lane_st_valid[*] lane_st_data[*]}]
+budget input 390 [get_ports {lane_st_valid[*] lane_st_data[*]}]
+# The top's clock derates take about 56 ps of lane_ld_ready's setup into the
+# clock gates at SS against this frame (run r19).
+budget input 450 [get_ports {lane_ld_ready[*]}]
 budget output 390 [get_ports {lane_ld_valid[*] lane_ld_data[*] lane_st_ready[*]}]
 
 # tile command and status
