@@ -31,8 +31,13 @@ report_clock_skew -hold -corner ff >> $reports/cts_skew.txt
 # margin covers the difference between these estimates and the extraction.
 repair_design -slew_margin $::env(TILE_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(TILE_SETUP_MARGIN) -repair_tns 100
+# The flow-control inputs' hold is left to the edge stage, which delays their
+# hold branches alone. A repair buffer at such a port sits on its clock-gate
+# enables too (run r20: 42 ps at SS into u_ld_deal's gates).
+set_false_path -hold -from [get_ports $::env(TILE_EDGE_PORTS)]
 repair_timing -hold -hold_margin $::env(TILE_HOLD_MARGIN) -setup_margin $::env(TILE_SETUP_MARGIN) \
   -max_buffer_percent $::env(TILE_HOLD_BUFFER_PCT)
+unset_path_exceptions -hold -from [get_ports $::env(TILE_EDGE_PORTS)]
 detailed_placement
 optimize_mirroring
 check_placement -verbose

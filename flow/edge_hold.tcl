@@ -83,35 +83,7 @@ foreach inst [$block getInsts] {
   dict set original [$inst getName] 1
 }
 
-# PORT BUFFERS
-# The loads of each listed port's buffer move onto the port net and the buffer
-# goes. That gives every path from the pin its delay back, 25 to 36 ps at SS
-# into the clock gates, for 11 to 15 ps of hold at FF that the chains return.
 set touched [dict create]
-set removed {}
-foreach port $::env(TILE_EDGE_UNBUFFERED) {
-  set port_net [[$block findBTerm $port] getNet]
-  set loads [$port_net getITerms]
-  set buffer [[lindex $loads 0] getInst]
-  if {[llength $loads] != 1 || ![string match BUF* [[$buffer getMaster] getName]]} {
-    error "edge: $port has no single port buffer"
-  }
-  set inner [[$buffer findITerm Y] getNet]
-  foreach iterm [$inner getITerms] {
-    if {[$iterm getInst] ne $buffer} {
-      $iterm disconnect
-      $iterm connect $port_net
-    }
-  }
-  lappend removed [$buffer getName]
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $inner
-  dict set touched [$port_net getName] 1
-}
-foreach name [dict keys $touched] {
-  estimate_net $name
-}
-puts "edge: [llength $removed] port buffers removed: [join $removed {, }]"
 
 # DELAY CHAINS
 # A chain of buffers goes in front of one load pin on each hold path that
@@ -270,7 +242,6 @@ estimate_parasitics -global_routing
 set tile_routed [whole_tile]
 
 set file [open $reports/edge_summary.txt w]
-puts $file "port buffers removed: [llength $removed]"
 puts $file "buffers $added ($::env(TILE_EDGE_BUFFER)) at [dict size $chains] pins, $short_paths hold paths with no pin to spare"
 foreach label {before placed routed} figures [list $tile_before $tile_after $tile_routed] {
   lassign $figures setup hold hold_ss tns

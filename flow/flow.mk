@@ -88,13 +88,13 @@ TILE_ECO_SLEW_PCT ?= 15
 # routing. At the top the 5% derates on the long clock paths put a port's
 # earliest data up to 60 ps ahead of the tile's mean at FF and take about 56 ps
 # of lane_ld_ready's setup into the clock gates at SS (runs r18 and r19), more
-# than the tile's own window leaves. lane_ld_ready loses its port buffer, and
+# than the tile's own window leaves. Each input keeps its port buffer, which
+# sign-off's electrical check asks for (run r19's tile failed it without), and
 # each input's hold branches take delay chains where every path keeps the setup
 # guard, away from the clock-gate enables. A routed tile can't take them: the
 # router's incremental pass stops at a flop's SE pin without an access point.
 # Cell delays are BUFx2_R's with 0.4 fF at 30 ps (FF) and 60 ps (SS).
 TILE_EDGE_PORTS ?= lane_ld_ready[0] lane_ld_ready[1] lane_ld_ready[2] lane_ld_ready[3] mem_ld_valid
-TILE_EDGE_UNBUFFERED ?= lane_ld_ready[0] lane_ld_ready[1] lane_ld_ready[2] lane_ld_ready[3]
 TILE_EDGE_HOLD_GAIN ?= 25
 TILE_EDGE_SETUP_GUARD ?= 60
 TILE_EDGE_NET_GUARD ?= 90
@@ -152,7 +152,7 @@ TILE_ENV = TILE_BUILD='$(TILE_BUILD)' TILE_SDC='$(TILE_SDC)' TILE_RTL='$(TILE_RT
   TILE_DETAIL_ROUTE_ITERATIONS='$(TILE_DETAIL_ROUTE_ITERATIONS)' TILE_FILL_CELLS='$(TILE_FILL_CELLS)' \
   TILE_FINAL_TAGS='$(TILE_FINAL_TAGS)' TILE_ECO_LEFS='$(TILE_ECO_LEFS)' TILE_ECO_TAG='$(firstword $(TILE_ECO_VT_TAGS))' TILE_ECO_SETUP_MARGIN='$(TILE_ECO_SETUP_MARGIN)' TILE_ECO_SLEW_PCT='$(TILE_ECO_SLEW_PCT)' \
   TILE_ECO_PASSES='$(TILE_ECO_PASSES)' \
-  TILE_EDGE_PORTS='$(TILE_EDGE_PORTS)' TILE_EDGE_UNBUFFERED='$(TILE_EDGE_UNBUFFERED)' TILE_EDGE_HOLD_GAIN='$(TILE_EDGE_HOLD_GAIN)' \
+  TILE_EDGE_PORTS='$(TILE_EDGE_PORTS)' TILE_EDGE_HOLD_GAIN='$(TILE_EDGE_HOLD_GAIN)' \
   TILE_EDGE_SETUP_GUARD='$(TILE_EDGE_SETUP_GUARD)' TILE_EDGE_NET_GUARD='$(TILE_EDGE_NET_GUARD)' \
   TILE_EDGE_BUFFER='$(TILE_EDGE_BUFFER)' TILE_EDGE_CELL_FF_PS='$(TILE_EDGE_CELL_FF_PS)' \
   TILE_EDGE_CELL_SS_PS='$(TILE_EDGE_CELL_SS_PS)' TILE_EDGE_PASSES='$(TILE_EDGE_PASSES)' \
@@ -183,11 +183,11 @@ TILE_STRAP_SETTINGS = '$(TILE_M5_STRAP_WIDTH)' '$(TILE_M5_STRAP_SPACING)' '$(TIL
 TILE_PIN_SETTINGS = '$(TILE_PIN_LAYER)' '$(TILE_PIN_LAYER_EXTRA)' '$(TILE_PIN_SPACING_TRACKS)' $(TILE_STRAP_SETTINGS)
 TILE_PLACE_SETTINGS = '$(TILE_PLACE_DENSITY)' '$(TILE_SLVT_MAX_PCT)' '$(TILE_SCAN_CHAINS)' '$(TILE_SYNC_PATTERN)' '$(TILE_SIGNAL_LAYERS)' \
   '$(TILE_CLOCK_LAYERS)' '$(TILE_LAYER_ADJUST)' '$(TILE_ROUTE_ITERATIONS)' '$(TILE_SDC)' '$(TILE_SDC_FUNC)' '$(TILE_SLEW_MARGIN)'
-TILE_REPAIR_SETTINGS = '$(TILE_SLVT_MAX_PCT)' '$(TILE_SETUP_MARGIN)' '$(TILE_HOLD_MARGIN)' '$(TILE_HOLD_BUFFER_PCT)' \
+TILE_REPAIR_SETTINGS = '$(TILE_EDGE_PORTS)' '$(TILE_SLVT_MAX_PCT)' '$(TILE_SETUP_MARGIN)' '$(TILE_HOLD_MARGIN)' '$(TILE_HOLD_BUFFER_PCT)' \
   '$(TILE_SIGNAL_LAYERS)' '$(TILE_CLOCK_LAYERS)' '$(TILE_LAYER_ADJUST)' '$(TILE_SLEW_MARGIN)'
 TILE_ROUTE_SETTINGS = $(TILE_REPAIR_SETTINGS) '$(TILE_ROUTE_ITERATIONS)' '$(TILE_DETAIL_ROUTE_ITERATIONS)'
 TILE_ECO_SETTINGS = '$(TILE_ECO_VT)' '$(TILE_ECO_PASSES)' '$(TILE_ECO_SETUP_MARGIN)' '$(TILE_ECO_SLEW_PCT)' '$(TILE_SLVT_MAX_PCT)' '$(TILE_SDC_FUNC)' '$(TILE_PLATFORM)'
-TILE_EDGE_SETTINGS = '$(TILE_EDGE_PORTS)' '$(TILE_EDGE_UNBUFFERED)' '$(TILE_EDGE_HOLD_GAIN)' '$(TILE_EDGE_SETUP_GUARD)' '$(TILE_EDGE_NET_GUARD)' \
+TILE_EDGE_SETTINGS = '$(TILE_EDGE_PORTS)' '$(TILE_EDGE_HOLD_GAIN)' '$(TILE_EDGE_SETUP_GUARD)' '$(TILE_EDGE_NET_GUARD)' \
   '$(TILE_EDGE_BUFFER)' '$(TILE_EDGE_CELL_FF_PS)' '$(TILE_EDGE_CELL_SS_PS)' '$(TILE_EDGE_PASSES)' \
   $(TILE_ROUTE_SETTINGS)
 TILE_FINAL_SETTINGS = '$(TILE_FILL_CELLS)' '$(TILE_VT)' '$(TILE_ECO_VT)' '$(TILE_PLATFORM)'

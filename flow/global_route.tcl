@@ -22,8 +22,13 @@ global_route -end_incremental -congestion_report_file $reports/route_congestion_
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(TILE_SETUP_MARGIN) -repair_tns 100
+# The flow-control inputs' hold is left to the edge stage, which delays their
+# hold branches alone. A repair buffer at such a port sits on its clock-gate
+# enables too (run r20: 42 ps at SS into u_ld_deal's gates).
+set_false_path -hold -from [get_ports $::env(TILE_EDGE_PORTS)]
 repair_timing -hold -hold_margin $::env(TILE_HOLD_MARGIN) -setup_margin $::env(TILE_SETUP_MARGIN) \
   -max_buffer_percent $::env(TILE_HOLD_BUFFER_PCT)
+unset_path_exceptions -hold -from [get_ports $::env(TILE_EDGE_PORTS)]
 # Timing repair can leave a slew miss behind: a flop's QN on a 127 um wire to
 # its output buffer read 329 ps here and 324.6 ps at sign-off (run r09).
 repair_design -slew_margin $::env(TILE_SLEW_MARGIN)
