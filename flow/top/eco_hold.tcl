@@ -121,39 +121,50 @@ foreach inst [$block getInsts] {
 }
 puts "hold: wires of $touched nets removed for routing"
 global_route -end_incremental
-file delete -force $reports/hold_route_drc.rpt
-detailed_route -output_drc $reports/hold_route_drc.rpt -droute_end_iter $::env(TOP_DETAIL_ROUTE_ITERATIONS) -verbose 1
-check_antennas -report_file $reports/hold_route_antennas.txt
-if {![design_is_routed]} {
-  error "hold: some nets are not routed"
-}
-set markers 0
-if {[file exists $reports/hold_route_drc.rpt]} {
-  set file [open $reports/hold_route_drc.rpt]
-  set markers [llength [regexp -all -inline -line {^violation type} [read $file]]]
-  close $file
-}
-puts "hold: $markers router markers after the route"
-write_db $build/8_hold.tmp.odb
+# With nothing added or moved, the ECO's route and its extraction stand.
+set rerouted [expr {$added > 0 || $touched > 0}]
+if {$rerouted} {
+  file delete -force $reports/hold_route_drc.rpt
+  detailed_route -output_drc $reports/hold_route_drc.rpt -droute_end_iter $::env(TOP_DETAIL_ROUTE_ITERATIONS) -verbose 1
+  check_antennas -report_file $reports/hold_route_antennas.txt
+  if {![design_is_routed]} {
+    error "hold: some nets are not routed"
+  }
+  set markers 0
+  if {[file exists $reports/hold_route_drc.rpt]} {
+    set file [open $reports/hold_route_drc.rpt]
+    set markers [llength [regexp -all -inline -line {^violation type} [read $file]]]
+    close $file
+  }
+  puts "hold: $markers router markers after the route"
+  write_db $build/8_hold.tmp.odb
 
-# EXTRACTION OF THE NEW ROUTE
-set script [open $build/8_4_extract_routed.tcl w]
-puts $script "read_db $build/8_hold.tmp.odb"
-puts $script "define_process_corner -ext_model_index 0 X"
-puts $script "extract_parasitics -ext_model_file $::env(TOP_PLATFORM)/rcx_patterns.rules"
-puts $script "write_spef $build/8_4_hold_routed.spef"
-close $script
-exec openroad -no_init -no_splash -exit -threads $::env(TOP_THREADS) $build/8_4_extract_routed.tcl >@ stdout 2>@ stderr
-file delete -force vlsu_top.totCap
-read_spef -corner ss $build/8_4_hold_routed.spef
-read_spef -corner ff $build/8_4_hold_routed.spef
-setup_constraints
-set setup_final [sta::worst_slack -corner ss -max]
-hold_constraints
-set hold_final [sta::worst_slack -min]
-set ends_final [llength [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0]]
-puts [format "hold: routed and extracted, setup WNS %.1f ps (SS, func), hold WNS %.1f ps at %d endpoints" \
-  $setup_final $hold_final $ends_final]
+  # EXTRACTION OF THE NEW ROUTE
+  set script [open $build/8_4_extract_routed.tcl w]
+  puts $script "read_db $build/8_hold.tmp.odb"
+  puts $script "define_process_corner -ext_model_index 0 X"
+  puts $script "extract_parasitics -ext_model_file $::env(TOP_PLATFORM)/rcx_patterns.rules"
+  puts $script "write_spef $build/8_4_hold_routed.spef"
+  close $script
+  exec openroad -no_init -no_splash -exit -threads $::env(TOP_THREADS) $build/8_4_extract_routed.tcl >@ stdout 2>@ stderr
+  file delete -force vlsu_top.totCap
+  read_spef -corner ss $build/8_4_hold_routed.spef
+  read_spef -corner ff $build/8_4_hold_routed.spef
+  setup_constraints
+  set setup_final [sta::worst_slack -corner ss -max]
+  hold_constraints
+  set hold_final [sta::worst_slack -min]
+  set ends_final [llength [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0]]
+  puts [format "hold: routed and extracted, setup WNS %.1f ps (SS, func), hold WNS %.1f ps at %d endpoints" \
+    $setup_final $hold_final $ends_final]
+} else {
+  puts "hold: no cell added or moved, the ECO's route is kept"
+  set markers 0
+  write_db $build/8_hold.tmp.odb
+  set setup_final $setup_before
+  set hold_final $hold_before
+  set ends_final $ends_before
+}
 
 # REPORTS
 report_checks -path_delay min -group_path_count 5 -fields {fanout cap slew} -digits 1 > $reports/hold_touch.rpt
@@ -165,7 +176,7 @@ puts $summary [format "before: setup WNS %.1f ps (SS, func), hold WNS %.1f ps at
   $setup_before $hold_before $ends_before]
 puts $summary [format "repair: %d cells added, setup WNS %.1f ps, hold WNS %.1f ps, new nets unextracted" \
   $added $setup_after $hold_after]
-puts $summary "router markers after the route: $markers"
+puts $summary [expr {$rerouted ? "router markers after the route: $markers" : "route: kept, nothing added or moved"}]
 puts $summary [format "routed: setup WNS %.1f ps (SS, func), hold WNS %.1f ps at %d endpoints, extracted" \
   $setup_final $hold_final $ends_final]
 close $summary
