@@ -68,7 +68,7 @@ module ld_deal (
   logic wait_low;                       // lane 0 or 1 holds a beat that is not taken
   logic wait_high;                      // lane 2 or 3 likewise
 
-  OAI22xp5_ASAP7_75t_R u_wait_low (
+  OAI22x1_ASAP7_75t_R u_wait_low (
     .A1 (~lane_ld_valid[0]),
     .A2 (lane_ld_ready[0]),
     .B1 (~lane_ld_valid[1]),
@@ -76,7 +76,7 @@ module ld_deal (
     .Y  (wait_low)
   );
 
-  OAI22xp5_ASAP7_75t_R u_wait_high (
+  OAI22x1_ASAP7_75t_R u_wait_high (
     .A1 (~lane_ld_valid[2]),
     .A2 (lane_ld_ready[2]),
     .B1 (~lane_ld_valid[3]),

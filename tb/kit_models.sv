@@ -32,7 +32,7 @@ module OR2x2_ASAP7_75t_R (
   assign Y = A | B;
 endmodule
 
-module OAI22xp5_ASAP7_75t_R (
+module OAI22x1_ASAP7_75t_R (
   output logic Y,
   input  logic A1,
   input  logic A2,
