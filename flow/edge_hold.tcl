@@ -47,8 +47,8 @@ proc whole_tile {} {
 }
 
 # TARGETS
-# Each port's hold at FF rises by the gain over its worst path as routed. A
-# path may not fall below the setup guard or the port's own worst setup.
+# Every hold path of a port reaches the target at FF. A path may not fall
+# below the setup guard or the port's own worst setup.
 set before [dict create]
 set targets [dict create]
 set floors [dict create]
@@ -61,7 +61,7 @@ foreach port $ports {
     set lowest [expr {min($lowest, [dict get $slacks min])}]
     set tightest [expr {min($tightest, [dict get $slacks max])}]
   }
-  dict set targets $port [expr {$lowest + $::env(TILE_EDGE_HOLD_GAIN)}]
+  dict set targets $port $::env(TILE_EDGE_HOLD_TARGET)
   dict set floors $port [expr {max($tightest, $::env(TILE_EDGE_SETUP_GUARD))}]
   puts [format "edge: %s, %d endpoints, worst hold %.1f ps at FF, target %.1f ps" $port [dict size $ends] \
     $lowest [dict get $targets $port]]
