@@ -171,12 +171,17 @@ module ld_buffer #(
   endfunction
 
   assign held = buf_count + {2'b0, port_live};
+  assign arrive = mem_ld_valid & link_up & (out_count != 3'd0);
+
   // mem_ld_valid arrives late from the top, so each clock-gate enable takes it in
-  // its last gate, behind terms from registers.
+  // its last gate, behind terms from registers. The kit cells drive the clock gates
+  // only, so that synthesis times the rest of the logic from mem_ld_valid itself.
+  logic port_load;
+
   vlsu_late_and u_arrive (
     .late  (mem_ld_valid),
     .early (link_up & (out_count != 3'd0)),
-    .y     (arrive)
+    .y     (port_load)
   );
 
   assign drop = mem_ld_valid & ~arrive;
@@ -213,7 +218,7 @@ module ld_buffer #(
 
     vlsu_clock_gate u_cg (
       .clk     (clk),
-      .en      (arrive),
+      .en      (port_load),
       .scan_en (scan_en),
       .gclk    (gclk)
     );

@@ -62,9 +62,17 @@ module ld_deal (
   logic taken;
   logic out_load;
   logic skid_load;
+  logic [3:0] lane_valid_next;
 
-  // lane_ld_ready arrives late from the top, so the clock-gate enables are kit
-  // cells that take it in two levels, behind terms from registers.
+  assign taken = &(~lane_ld_valid | lane_ld_ready);
+  assign stall_next = (stall | s3_valid) & ~taken;
+  assign lane_valid_next = {4{taken & (stall | s3_valid)}} | (lane_ld_valid & ~lane_ld_ready);
+
+  // CLOCK-GATE ENABLES
+  // lane_ld_ready arrives late from the top, so the enables are kit cells that take
+  // it in two levels, behind terms from registers. Their outputs go to the clock
+  // gates only, because synthesis cannot time through a kit cell and would map the
+  // logic behind one as if its paths began there.
   logic wait_low;                       // lane 0 or 1 holds a beat that is not taken
   logic wait_high;                      // lane 2 or 3 likewise
 
@@ -97,13 +105,6 @@ module ld_deal (
     .B  (~stall & s3_valid),
     .Y  (skid_load)
   );
-
-  assign taken = ~wait_low & ~wait_high;
-  assign stall_next = (stall | s3_valid) & ~taken;
-
-  logic [3:0] lane_valid_next;
-
-  assign lane_valid_next = {4{out_load}} | (lane_ld_valid & ~lane_ld_ready);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
