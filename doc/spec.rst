@@ -257,6 +257,9 @@ strip, clamp included. Flat timing across both levels confirms the split.
      -
      -
 
+Two tile inputs take more than the table gives: ``lane_ld_ready`` 450 ps and ``mem_ld_valid`` 550 ps, which carry the
+setup that the top's clock derates take on their way into the tile's clock gates (see Clocking).
+
 "Left in tile" is 943 - 28 - budget, before derate and the flop's own delays. A store bit at the top has 943 - 28 - 425
 = 490 ps from its tile register's mean clock arrival to the die pin. The clamp enable path is the longest at that edge: a
 ``pwr_tile`` register, its buffer tree to about 150 clamps and the clamp, about 95 + 260 ps of cells, or about 375 ps with the
@@ -373,8 +376,9 @@ Clocking
   with each tile's ``clk``, so the 5% derates act on about 400 ps of clock on each side. Against the tile's own frame a
   lane or memory pin loses about 60 ps of hold at FF and 45 to 72 ps of setup at SS (run r19). The top adds hold buffers
   on the data buses where a copy misses. ``lane_ld_ready`` and ``mem_ld_valid`` have no room for them, so the tile's
-  edge stage puts delay chains on their hold branches, away from the clock-gate enables. Their setup into the tile's
-  clock gates is still short at the top by about 26 and 20 ps (run r19).
+  edge stage puts delay chains on their hold branches, away from the clock-gate enables, and the tile's budgets for
+  them (450 and 550 ps) carry the setup that the derates take. Their enables are kit cells for that reason (see Tile
+  pipeline).
 * ``ring_clk`` feeds only the ring, through ``vlsu_clock_mux``, which selects ``clk`` when ``test_mode`` is high.
 * In ``func`` the ring and core domains are asynchronous. Each crossing is a handshake synchronizer, bounded to one core
   period (datapath only) with no hold relation.

@@ -1,0 +1,122 @@
+r20: late flow-control inputs into the tile's clock gates, and the tile rebuilt
+==============================================================================
+
+Run r19's top, globally routed on the corrected tile views, missed setup by 25.9 ps on ``lane_ld_ready`` and by 20.2
+ps on ``mem_ld_valid`` into the tiles at SS. Both end at clock-gate enables inside the tile, where the top's clock
+derates cost about 50 ps against the tile's own frame. This run shortens those enables in the RTL, gives the tile the
+budgets that carry the derates, and rebuilds the tile.
+
+Cause
+-----
+
+In r19's tile, ``lane_ld_ready[2]`` reached ``u_ld_deal.g_skid[3].u_cg`` through seven cells, 288 ps at SS from the pin,
+and the gate itself was clocked 135 ps ahead of the tile's mean. ABC times every input from 0, so it had no reason to
+keep the late input near the enable: ``taken``, ``~taken``, the stall and the skid term were merged in whatever order
+gave the shortest paths from the registers. ``mem_ld_valid`` sat six to seven cells deep in the same way, in front of
+the load buffer's entry gates. The tile met its own budgets (390 and 475 ps) at the ECO's 25 ps margin, which left
+nothing for the top's derates.
+
+Changes
+-------
+
+- RTL (3648648, ce3cdff). The enables of the lane output, skid, port and buffer-entry gates are kit cells that synthesis
+  keeps as written: two OAI22 and a NOR3 or an OA21 in ``ld_deal``, one ``vlsu_late_and`` (a kit AND2) for each gate
+  in ``ld_buffer``. The late input passes at most two gates. The kit cells drive the clock gates only, and the rest of
+  the handshake (``taken``, ``stall_next``, ``lane_valid_next``, ``arrive``) is synthesized from the ports as before.
+- Tile SDC (8801b1c). Maximum input budgets of 450 ps on ``lane_ld_ready`` and 550 ps on ``mem_ld_valid``, which
+  carry the top's derates.
+- Tile flow (5a5a26d, 9ade4ab). The edge stage keeps the two inputs' port buffers, because sign-off's electrical
+  check asks for them (below). Hold repair at the tree and at global route leaves those inputs to the edge stage, since
+  a repair buffer at the port lies on the enables too. The edge stage brings every hold path of the two inputs to 50 ps
+  at FF where the path's setup allows it.
+- Top flow (8fd09f3). The hold stage skips its detailed route when it adds or moves no cell.
+
+The first form of the RTL change fed the other handshake logic from the kit cells' outputs too. ABC takes a kit cell's
+output as a path start, so that logic was mapped without timing, and three builds of it placed badly:
+
+.. list-table:: The tile from synthesis to global route (8 threads; the last column at 4 threads to global route)
+   :header-rows: 1
+
+   * - Build
+     - r13 (r19's tile)
+     - late AND only
+     - kit cells feeding the handshake
+     - kit cells on the gates only
+   * - Placer's final congestion figure
+     - 1.145
+     - not kept
+     - 1.211 and 1.257
+     - 1.192
+   * - First global route, wire (um)
+     - 465,675
+     - not kept
+     - 509,678 to 518,580
+     - 465,056
+   * - Total routing usage after global route
+     - 50.8%
+     - 49.7%
+     - 55.7 to 56.6%
+     - 50.7%
+   * - Hold endpoints at global route, before repair
+     - 418
+     - not kept
+     - 1,452 to 1,501
+     - 336
+   * - Global route after repair
+     - done
+     - done in 6 minutes
+     - loop of disabled clock NDRs, stopped after 40 to 60 minutes
+     - done in about 5 minutes
+   * - ``lane_ld_ready`` into the skid gates, setup at SS
+     - 24.0 ps at 390 ps, after the ECO
+     - -27.8 ps at 450 ps
+     - +5.3 ps at 450 ps (tree)
+     - +15.3 ps at 450 ps
+   * - ``mem_ld_valid`` into the entry gates
+     -
+     -
+     -
+     - +19.3 ps at 550 ps
+
+With the kit cells on the gates only, the placement's wire is back to r13's (283,585 um against 285,715 um by our own
+sum, 724 nets over 60 um against 714). The same netlist placed without timing-driven mode was as bad as before, and so
+was a density of 0.625, so the weighting is not the cause. Yosys proved both modules equivalent to the first form.
+
+Tile sign-off on r19
+--------------------
+
+``signoff run signoff/vlsu_tile.toml -j 4`` on r19's tile: SIGNOFF FAIL. 24 checks pass, setup +18.5 ps, hold +6.8 ps,
+31.87 mW. Electrical fails on ``port_buffers``: ``lane_ld_ready[0..3]`` meet logic with no buffer, which the edge stage
+had removed. Coverage failed as well, but only because the RTL was being edited while that run read it (its kit-cell
+models were written before ``vlsu_late_and`` took its kit AND2), so that result does not count. The run was not
+recorded.
+
+Flat timing with sign-off's reference
+-------------------------------------
+
+``make check-flat`` now takes the top's port budgets from the top's own registers, as sign-off's top run does with the
+tiles as macros, and compares the reference with sign-off's (b2212f5). On r18 (``FLAT_TOP_OUT=build/signoff/vlsu_top_r18``)
+the reference equals sign-off's in all six sessions, and the figures are the tile edge's real misses against r18's
+views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup WNS (ps), before and after
+     - Hold WNS (ps), before and after
+   * - func, SS
+     - -57.0, -16.5
+     - +9.1, -24.7
+   * - func, FF
+     - +204.7, +221.9
+     - -5.3, -19.2
+   * - shift, SS
+     - +889.8, +889.8
+     - +9.1, -25.1
+   * - shift, FF
+     - +917.7, +917.7
+     - -5.0, -18.7
+
+The worst setup path is ``u_tile_4``'s ``mem_st_mask[6]`` register out to ``mem_st_mask[262]``, and the 902 hold
+misses at SS are all tile input registers.

@@ -8,29 +8,28 @@ VDD_VEC. The kit is ASAP7 and the core clock is 943 ps at SS.
 
 ![Routed top, eight tiles under the always-on strip](runs/r18_top_hold.png)
 
-The design is not signed off. Both levels are routed to GDS. The tile is signed off (SIGNOFF PASS): run r12, and
-run r13, which rebuilt it from a clean checkout with `make signoff` and repeated r12 exactly. Both predate the tile flow's edge stage (378c056, run r19), and the tile as the present flow builds it (r19) has not been signed off yet. The last routed top is
-r18 (runs/r18_top_hold.rst): r17's routed ECO with a hold stage on its extracted wires. Its whole sign-off run, the
-top's first, ends SIGNOFF OPEN: 29 checks pass, among them setup and hold in every
-mode, clocks, electrical, drc, lvs and routing, and the one open item is the VSS drop, held as a tool row. The own
-checks on r18 pass (clamps, isolation, four-state reset, scan, spread drop) except flat timing (see the table).
+The design is not signed off. Both levels are routed to GDS. The tile is signed off (SIGNOFF PASS) in runs r12 and
+r13, which rebuilt it from a clean checkout with `make signoff` and repeated r12 exactly. The last routed top is r18
+(runs/r18_top_hold.rst): r17's routed ECO with a hold stage on its extracted wires. Its whole sign-off run, the top's
+first, ends SIGNOFF OPEN: 29 checks pass, among them setup and hold in every mode, clocks, electrical, drc, lvs and
+routing, and the one open item is the VSS drop, held as a tool row. The own checks on r18 pass (clamps, isolation,
+four-state reset, scan, spread drop) except flat timing (see the table).
 
-Two weaknesses stand beside that run:
+Three weaknesses stand beside that run:
 
 - The tile's timing views were lenient. write_timing_model sets the SDC's 5% derates aside, and the view session took
   the tile's clk slew as 0 ps, against about 58 ps at FF from the top's clock gate. `flow/top/abstract_lib.tcl` now
   writes views whose input checks are within 0.75 ps of the netlist's, and with them r18 misses hold at 4,048 tile
   input pins (worst -19.6 ps at FF) and setup by 18.4 ps on paths that the tiles launch. r18 was built at 674a7c6
-  with the old views. Run r19 (runs/r19_edge.rst) traced the misses to the top's clock: its port budgets count from
-  one register whose clock shares only the root with each tile's, so the 5% derates cost a lane pin about 60 ps of
-  hold at FF and 45 to 56 ps of setup at SS against the tile's own frame. The top buffers the data buses. On
-  `lane_ld_ready` the window is too short at the pin, so the tile flow has a new edge stage between global and
-  detailed routing: the port buffers of `lane_ld_ready` go and delay chains sit on its hold branches, away from the
-  clock-gate enables. Routed, it gives `lane_ld_ready` 37 ps more hold at FF (r19's tile), but its setup into the
-  clock gates stopped at the tile ECO's 25 ps margin. The top, placed, treed and globally routed on the corrected views,
-  ends at -25.9 ps of setup on `lane_ld_ready` and -20.2 ps on `mem_ld_valid` into the tiles, hold -0.4 ps and no
-  overflow. Carrying that cost in the tile's maximum budgets (550 ps on `mem_ld_valid`) left the tile at -78.8 ps at
-  global route, so it was undone, and the two misses are open.
+  with the old views. Flat timing, which now counts the port budgets from sign-off's own reference, shows the same
+  misses on r18 (setup -16.5 ps, hold -19.2 ps at FF and -24.7 ps at SS).
+- The top's port budgets count from one register whose clock shares only the root with each tile's, so the 5% derates
+  cost a lane pin about 60 ps of hold at FF and 45 to 72 ps of setup at SS against the tile's own frame (run r19,
+  runs/r19_edge.rst). The top buffers the data buses. `lane_ld_ready` and `mem_ld_valid` end at clock-gate enables in
+  the tile, and r19's top missed setup on them by 25.9 and 20.2 ps. Run r20 (runs/r20_late_enables.rst) makes those
+  enables kit cells that take the late input within two gates, raises the tile's budgets for the two inputs to 450 and
+  550 ps, and keeps their port buffers, whose removal by r19's edge stage failed the tile's electrical check. The r20
+  tile is built with them (see below); the top has not yet been built on it.
 - Sign-off's drop check puts a tile's current at the centres of its pin stripes and reads VSS at 2.83%. With each
   tile's power spread over the cuts onto its pins, our own check (`make check-ir-spread`) reads 0.84%. The item is held
   as a tool row in `signoff/pending`.
@@ -47,8 +46,8 @@ one invocation.
 | --- | --- | --- | --- |
 | Core clock at SS | 943 ps | tile routed, sign-off: setup +15.1 ps (func), +5.41 ns (shift) | r12, a3452b2 |
 | | | top routed, sign-off: setup +3.4 ps (func), +11.6 ps (vecoff), timed by the tiles' views (r15: -31.2 ps, `lane_ld_ready[3]` into `u_tile_0`); with the corrected views, -18.4 ps on paths that the tiles launch | r18, 674a7c6 |
-| | | flat, both levels: setup -57.0 ps (func), across the tile edge (`lane_ld_ready` into the tiles' clock gates); the flat session times port budgets from a tile register 55.3 ps later than sign-off's top register, which is the whole miss | r18 own checks |
-| Hold at FF | no negative slack | tile routed, sign-off: +6.5 ps; top routed, sign-off: +1.1 ps in func, +1.7 ps in shift, by the tiles' views; with the corrected views, 4,048 tile input pins below 0 (worst -19.6 ps); flat: -5.3 ps in func, -5.0 ps in shift (`lane_ld_ready` into `u_tile_7`) | r12, r18, r18 own checks |
+| | | flat, both levels, budgets from sign-off's top register: setup -16.5 ps (func), out of `u_tile_4` on `mem_st_mask`; the flat session had counted from a tile register 55.3 ps later and read -57.0 ps | r18 own checks, b2212f5 |
+| Hold at FF | no negative slack | tile routed, sign-off: +6.5 ps; top routed, sign-off: +1.1 ps in func, +1.7 ps in shift, by the tiles' views; with the corrected views, 4,048 tile input pins below 0 (worst -19.6 ps); flat, budgets from sign-off's top register: -19.2 ps in func and -18.7 ps in shift at FF, -24.7 ps at SS, all at tile input registers | r12, r18, r18 own checks (b2212f5) |
 | Load and store rate | at least 506.88 bytes a cycle each way | 512 and 512 (bench run workload) | r12, a3452b2 |
 | Latency, every offset and width | fixed, at most 5 cycles | loads 5 to 5, stores 4 to 4 | r12, a3452b2 |
 | Tile size | about 26,000 cells | 36,016 synthesized at `LB_DEPTH` 2, 49,789 routed with hold and port buffers | r01, r12 |
