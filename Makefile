@@ -55,6 +55,7 @@ ci-sim: ci-early
 	$(MAKE) check-sim-cases SCAN_TILE_DB=$(TILE_BUILD)/5_2_scan.odb
 	$(MAKE) check-upf check-upf-cases
 	$(MAKE) check-formal check-formal-cases
+	$(MAKE) check-tb-cases
 
 # SIGN-OFF
 # Every level from its RTL to GDS, the sign-off command on each, and the project's own checks on the final layouts.

@@ -47,3 +47,25 @@ tb: $(TB_BENCH)
 
 tb-cases:
 	python3 model/make_cases.py --out tests/cases/vectors.hex
+
+# CASES
+# A tile whose lane output registers load with no new beat must fail the bench. The damaged ld_deal is a copy made
+# here, with the registers' clock gate held open, and the resets run shows it.
+TB_CASES := $(TB_BUILD)/cases
+TB_CASE_SOURCES := $(subst rtl/ld_deal.sv,$(TB_CASES)/ld_deal_open_gate.sv,$(TB_SOURCES))
+
+.PHONY: check-tb-cases
+
+check-tb-cases:
+	@mkdir -p $(TB_CASES)
+	sed "s/\.C (~(stall | s3_valid))/.C (1'b0)/" rtl/ld_deal.sv > $(TB_CASES)/ld_deal_open_gate.sv
+	@! cmp -s rtl/ld_deal.sv $(TB_CASES)/ld_deal_open_gate.sv \
+	  || { echo "tb case open_gate: the lane register enable is no longer in rtl/ld_deal.sv"; exit 1; }
+	verilator $(TB_VERILATOR_FLAGS) --Mdir $(TB_CASES)/obj -o bench $(TB_CASE_SOURCES) > $(TB_CASES)/build.log 2>&1 \
+		|| { tail -20 $(TB_CASES)/build.log; exit 1; }
+	@$(TB_CASES)/obj/bench $(TB_START) $(TB_ARGS_resets) +period_ns=0.943 > $(TB_CASES)/open_gate.log 2>&1; \
+	grep -q '^BENCH FAIL' $(TB_CASES)/open_gate.log || { echo "tb case open_gate: passed, but it must fail"; exit 1; }
+	@grep -q '^ERROR .*lane_ld_data changed .* with the links down' $(TB_CASES)/open_gate.log \
+	  || { echo "tb case open_gate: failed without a change of lane_ld_data in reset"; \
+	       grep -E '^(ERROR|BENCH)' $(TB_CASES)/open_gate.log | head -5; exit 1; }
+	@echo "tb case open_gate: failed"; grep '^ERROR' $(TB_CASES)/open_gate.log | head -3

@@ -225,6 +225,7 @@ module vlsu_tb;
 
   bit [31:0]   p_lld_valid;              // previous cycle
   bit [31:0]   p_lld_ready;
+  bit [4095:0] p_lld_data;
   bit [7:0]    p_link;
   bit          p_ack;
   bit          p_idle;
@@ -273,6 +274,8 @@ module vlsu_tb;
         core_reset_status();
         drop_lanes();
         lanes_low_from = vec_may_be_off ? -1 : cyc + 2;
+        if (lane_data_held_from < 0 || lane_data_held_from > cyc + 3)
+          lane_data_held_from = cyc + 3;
         trace("rst_n low");
       end
       last_rst_low = cyc;
@@ -946,6 +949,31 @@ module vlsu_tb;
     end
   endfunction
 
+  // A lane output register loads only with a new beat, which all four lanes of its tile then offer, so lane_ld_data
+  // changes only at an edge after which lane_ld_valid is high. The first clocked edge of a tile reset is the exception,
+  // since it can still load the beat let in before it while it clears lane_ld_valid.
+  int lane_data_held_from;               // links down: first cycle in which lane_ld_data must hold, or -1
+
+  function automatic void check_lane_data();
+    bit down;
+    down = p_link != 8'hFF;
+    if (down && (lane_data_held_from < 0 || cyc < lane_data_held_from || vec_may_be_off))
+      return;
+    for (int port = 0; port < 32; port++) begin
+      if (o_lld_data[port*128 +: 128] == p_lld_data[port*128 +: 128])
+        continue;
+      if (down && !o_lld_valid[port])
+        fail($sformatf("lane %0d: lane_ld_data changed from %h to %h with the links down since cycle %0d", port,
+                       p_lld_data[port*128 +: 128], o_lld_data[port*128 +: 128], down_from));
+      else if (!o_lld_valid[port])
+        fail($sformatf("lane %0d: lane_ld_data changed from %h to %h with lane_ld_valid low after the edge", port,
+                       p_lld_data[port*128 +: 128], o_lld_data[port*128 +: 128]));
+      else if (p_lld_valid[port] && !p_lld_ready[port])
+        fail($sformatf("lane %0d: lane_ld_data changed from %h to %h while its beat was held", port,
+                       p_lld_data[port*128 +: 128], o_lld_data[port*128 +: 128]));
+    end
+  endfunction
+
   // STORE LANES
 
   job_c        store_beat_job [TILES][$];
@@ -1151,6 +1179,10 @@ module vlsu_tb;
         end else if (!(tile_quiet_from[tile] >= 0 && tile_quiet_from[tile] <= cyc - 8))
           abort_state[tile] = abort_state[tile] == 1 ? 1 : 2;
       end
+    // A vector-domain reset asserts the tile resets in the cycle after the fall, and their first clocked edge ends that
+    // cycle. In a power-down the tile clocks stop as the resets are asserted.
+    if (down_cause != CAUSE_RESET && (lane_data_held_from < 0 || lane_data_held_from > cyc + 3))
+      lane_data_held_from = cyc + 3;
     if (down_cause != CAUSE_POWER)
       abort_everything();
     zero_credits();
@@ -1167,6 +1199,7 @@ module vlsu_tb;
                      cyc - rst_high_from));
     power_up_from = -1;
     up_from = cyc;
+    lane_data_held_from = -1;
     link_rises++;
     iso_since_rise = iso_high_from >= 0;
     power_down_from = iso_high_from >= 0 ? cyc : -1;
@@ -1407,6 +1440,7 @@ module vlsu_tb;
         monitor_credits(up);
         if (!lanes_ignored)
           monitor_load_lanes();
+        check_lane_data();
         settle_memory();
         track_tiles();
         check_idle();
@@ -1420,6 +1454,7 @@ module vlsu_tb;
 
       p_lld_valid = o_lld_valid;
       p_lld_ready = lane_ld_ready;
+      p_lld_data = o_lld_data;
       p_link = o_link;
       p_ack = o_ack;
       pp_idle = p_idle;
@@ -1914,6 +1949,8 @@ module vlsu_tb;
     ring_rst_high_from = 0;
     p_lld_valid = 0;
     p_lld_ready = 0;
+    p_lld_data = 0;
+    lane_data_held_from = -1;
     p_link = 0;
     p_ack = 0;
     p_idle = 0;

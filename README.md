@@ -79,7 +79,7 @@ Icarus Verilog and KLayout, and the ASAP7 platform of OpenROAD-flow-scripts in `
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the checks of every landing (the test command, about 30 minutes here): lock, design, bench, coverage and mutants at both levels, the tile flow through global placement and scan stitching, the early sign-off of the placed tile and the synthesized top, the floorplan and scan targets, the power intent and the formal proof, each with its bad inputs |
+| `make ci` | the checks of every landing (the test command, about 30 minutes here): lock, design, bench, coverage and mutants at both levels, the tile flow through global placement and scan stitching, the early sign-off of the placed tile and the synthesized top, the floorplan and scan targets, the power intent, the formal proof and the bench's lane-register check, each with its bad inputs |
 | `make tb` | every bench run on the RTL |
 | `make tile-final tile-views` | the tile flow to a routed database, GDS and views in build/vlsu_tile |
 | `make top-final` | the top flow on the tile's views to a routed database and GDS in build/vlsu_top, through the routed ECO and hold stages |
