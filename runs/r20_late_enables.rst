@@ -120,3 +120,21 @@ views:
 
 The worst setup path is ``u_tile_4``'s ``mem_st_mask[6]`` register out to ``mem_st_mask[262]``, and the 902 hold
 misses at SS are all tile input registers.
+
+Bench and mutants
+-----------------
+
+With the kit cells on the gates, one mutant of the top's draw survived: the lane registers' enable stuck open
+(``ld_deal.sv``, the NOR3's third input). It loads the old stage-3 beat into ``lane_ld_data`` on the second edge of a
+tile reset, while every valid stays low. The bench now checks that a lane's ``lane_ld_data`` changes only when a new
+beat enters it and holds while the links are down past the first reset edge, and ``make check-tb-cases`` (in
+``make ci``) shows the check failing on that damaged ``ld_deal``:
+
+.. code-block:: text
+
+   ERROR at 192.372 ns (cycle 204): lane 0: lane_ld_data changed from 10b865e8a97e326745a0487931ee4def
+   to 0a82c1fbccdd60c09b83f8fdea5c22c4 with the links down since cycle 202
+
+``signoff run ... --only lock,design,bench,coverage,mutants`` at 65199d6: top bench 14 of 14, coverage 99.1% of lines and
+96.9% of branches, mutants 30 of 30 and 19 of 20 in control (the survivor is ``ring_sync.sv`` line 80, which
+``make check-formal`` proves equivalent); tile bench 13 of 13, 100% and 99.2%, mutants 30 of 30 and 20 of 20.

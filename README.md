@@ -65,8 +65,8 @@ one invocation.
 | Isolation simulation | no unknown at top flops or north outputs | holds on the final top of r18 (and r10, r11, r15, r17): 2,303 registers and 15 north-edge outputs known in each of 3,000 cycles (`make check-isolation`) | r18 |
 | Clamp netlist check | every crossing through a clamp in the always-on strip | final r16 to r18 tops: pass, 4,688 clamps (r10: 9 failures, from lane hold buffers off the lane band and a resized clamp) | r18, r10 own checks |
 | Power intent | two domains, every tile output through its own clamp | synthesized netlists pass (`make check-upf`); the final r11 top passes the hand-off check (r10's failed on the same clamps and buffers) | r11, r10 own checks |
-| Coverage | 90% of lines and branches | top 99.1% and 96.9%, tile 100% and 99.2%, also in `make ci` | r11, r12 |
-| Mutants | 26 of 30, 14 of 20 in control | pass at both levels; the top's one survivor is proved equivalent by `make check-formal` | r11, r12 |
+| Coverage | 90% of lines and branches | top 99.1% and 96.9%, tile 100% and 99.2%, also in `make ci` | r11, r12; r20 RTL at 65199d6 |
+| Mutants | 26 of 30, 14 of 20 in control | top 30 of 30 and 19 of 20 in control, tile 30 of 30 and 20 of 20; the top's one survivor is proved equivalent by `make check-formal` | r20 RTL at 65199d6 |
 
 runs/runs.rst has the table of runs and a record of each.
 
