@@ -82,6 +82,59 @@ With the kit cells on the gates only, the placement's wire is back to r13's (283
 sum, 724 nets over 60 um against 714). The same netlist placed without timing-driven mode was as bad as before, and so
 was a density of 0.625, so the weighting is not the cause. Yosys proved both modules equivalent to the first form.
 
+The tile
+--------
+
+``make tile-final tile-views`` at ce3cdff, 8 threads, on the fix's global route (placed and globally routed at 4
+threads, with the same files). The edge stage added 17 buffers at 10 pins, and 21 hold paths had no pin with setup to
+spare. Detailed routing took about 2 h and ended with 0 markers. The ECO swapped 330 cells to faster flavours (setup
++29.4 ps at the margin) and 6 back for hold.
+
+.. list-table:: Routed tiles, measured alone with the flow SDC at 450 and 550 ps, SPEF from the final stage
+   :header-rows: 1
+
+   * - Figure
+     - r19 (378c056)
+     - r20 (ce3cdff)
+   * - ``lane_ld_ready`` setup into the clock gates, SS
+     - -25.2 to -19.7 ps
+     - +41.0 to +73.5 ps
+   * - ``mem_ld_valid`` setup into the clock gates, SS
+     - -11.4 ps
+     - +32.6 ps
+   * - ``lane_ld_ready`` hold, FF
+     - +64.7 to +71.2 ps
+     - +0.8 to +20.5 ps
+   * - ``mem_ld_valid`` hold, FF
+     - +9.6 ps
+     - +20.3 ps
+   * - whole tile, setup (SS) and hold (FF)
+     - -25.2 ps and +6.8 ps
+     - +1.0 ps and +0.8 ps
+   * - cells, cell area, utilization, SLVT
+     - 49,817, 6,342.4 um2, 65.2%, 0.3%
+     - 49,695, 6,330.0 um2, 65.1%, 0.7%
+   * - outline
+     - 142.7 x 72.6 um
+     - 142.5 x 72.6 um
+
+The new views pass ``make check-views VIEWS_DIR=build/vlsu_tile/views/tile`` at SS, TT and FF (worst 0.29 ps against the
+2.5 ps tolerance); insertion delay 274.4 ps at SS and 157.2 ps at FF.
+
+``lane_ld_ready``'s hold is lower than r19's because the tree no longer buffers the port. Its hold paths into the
+``lane_ld_valid`` registers have about 110 ps of setup, and the edge stage keeps 60 ps of it (``TILE_EDGE_SETUP_GUARD``,
+set when the budget did not yet carry the top's derates), so at 32 ps a cell at SS it could add at most one. With the
+450 ps budget carrying the derates, a smaller guard would let those paths reach the target.
+
+Sign-off's electrical and slack checks on this tile (``signoff run signoff/vlsu_tile.toml -j 6 --only
+electrical,slack,clocks --out build/signoff/vlsu_tile_r20_parts``, not a sign-off run; its clock audit had not ended when
+this record was written, so clocks are not judged):
+
+- slack: pass, setup +15.9 ps at SS and hold +1.0 ps at FF in func, +5.42 ns and +1.0 ps in shift;
+- electrical: fail on slew at SS, 8 pins over 320 ps in func and shift (worst 385.5 ps at ``_50915_/A``, then 358.1 ps
+  at ``_51523_/A``). Port buffers pass. Global routing had left 19 slew violators on long ``g_port`` QN and scan-in
+  nets, which r13's tile did not have at that point, and the ECO's swaps near the limit did not reach them.
+
 Tile sign-off on r19
 --------------------
 
@@ -138,3 +191,12 @@ beat enters it and holds while the links are down past the first reset edge, and
 ``signoff run ... --only lock,design,bench,coverage,mutants`` at 65199d6: top bench 14 of 14, coverage 99.1% of lines and
 96.9% of branches, mutants 30 of 30 and 19 of 20 in control (the survivor is ``ring_sync.sv`` line 80, which
 ``make check-formal`` proves equivalent); tile bench 13 of 13, 100% and 99.2%, mutants 30 of 30 and 20 of 20.
+
+Not done
+--------
+
+- The top has not been built on the r20 tile. Its views are in build/vlsu_tile/views, and ``make top-final`` takes
+  them from the placement stage on.
+- No whole sign-off run on the r20 tile. The slew misses above fail it as it stands.
+- ``lane_ld_ready``'s hold at the top is expected to miss by about 20 ps at FF on the path into ``lane_ld_valid[2]``
+  (0.8 ps in the tile's frame, and r19's top took about 25 ps from it).

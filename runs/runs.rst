@@ -249,3 +249,36 @@ both on global-route parasitics with ideal clocks until a clock tree exists. Ove
      - 0 router markers
      - 49,817
      - 6,342
+   * - :doc:`r20_late_enables`
+     - 81fd0d7
+     - tile
+     - global route with the kit cells feeding the handshake, stopped in a loop of disabled clock NDRs
+     - -147.9 before repair, -2.5 after
+     - -1,321.8 before repair
+     - +15.0 after repair, before the last placement pass
+     - 0 at the first pass
+     - not routed
+     - 49,783 after the tree
+     - 6,337
+   * - :doc:`r20_late_enables`
+     - ce3cdff
+     - tile
+     - global route, kit cells on the clock gates only (4 threads)
+     - -3.6 (``scan_en``)
+     - -3.6
+     - -9.0
+     - 0
+     - not routed
+     - 49,678
+     - 6,329
+   * - :doc:`r20_late_enables`
+     - ce3cdff
+     - tile
+     - GDS, with the late enables
+     - +1.0 (flow SDC); sign-off's slack +15.9
+     - 0.0
+     - +0.8; sign-off's +1.0
+     - 0
+     - 0 router markers
+     - 49,695
+     - 6,330

@@ -29,7 +29,10 @@ Three weaknesses stand beside that run:
   the tile, and r19's top missed setup on them by 25.9 and 20.2 ps. Run r20 (runs/r20_late_enables.rst) makes those
   enables kit cells that take the late input within two gates, raises the tile's budgets for the two inputs to 450 and
   550 ps, and keeps their port buffers, whose removal by r19's edge stage failed the tile's electrical check. The r20
-  tile is built with them (see below); the top has not yet been built on it.
+  tile is routed with them (0 router markers): alone, `lane_ld_ready` has +41.0 to +73.5 ps of setup into the clock
+  gates and `mem_ld_valid` +32.6 ps at those budgets (r19: -25.2 and -11.4 ps), but `lane_ld_ready`'s hold fell to
+  +0.8 ps at FF, and sign-off's electrical check finds 8 pins over the 320 ps slew limit (worst 385.5 ps). The top
+  has not yet been built on it.
 - Sign-off's drop check puts a tile's current at the centres of its pin stripes and reads VSS at 2.83%. With each
   tile's power spread over the cuts onto its pins, our own check (`make check-ir-spread`) reads 0.84%. The item is held
   as a tool row in `signoff/pending`.
@@ -50,12 +53,12 @@ one invocation.
 | Hold at FF | no negative slack | tile routed, sign-off: +6.5 ps; top routed, sign-off: +1.1 ps in func, +1.7 ps in shift, by the tiles' views; with the corrected views, 4,048 tile input pins below 0 (worst -19.6 ps); flat, budgets from sign-off's top register: -19.2 ps in func and -18.7 ps in shift at FF, -24.7 ps at SS, all at tile input registers | r12, r18, r18 own checks (b2212f5) |
 | Load and store rate | at least 506.88 bytes a cycle each way | 512 and 512 (bench run workload) | r12, a3452b2 |
 | Latency, every offset and width | fixed, at most 5 cycles | loads 5 to 5, stores 4 to 4 | r12, a3452b2 |
-| Tile size | about 26,000 cells | 36,016 synthesized at `LB_DEPTH` 2, 49,789 routed with hold and port buffers | r01, r12 |
+| Tile size | about 26,000 cells | 36,016 synthesized at `LB_DEPTH` 2, 49,789 routed with hold and port buffers; r20: 36,015 and 49,695 | r01, r12, r20 |
 | Top size | about 12,000 cells | 19,006 synthesized, 4,688 of them clamps; 37,670 placed with port buffers and trees, 39,956 routed, 40,311 after the routed ECO, 40,680 after the hold stage (4,012 um2 by sign-off, without taps and fill) | r11, 95a31c9; r15, r17, r18 |
-| Tile starting utilization | 52% | 52.0% at the floorplan, 65.2% routed | r03, r12 |
-| Tile outline | 2:1 | 142.7 x 72.6 um | r03, 00b8160 |
+| Tile starting utilization | 52% | 52.0% at the floorplan, 65.2% routed (r20: 65.1%) | r03, r12, r20 |
+| Tile outline | 2:1 | 142.7 x 72.6 um (r20: 142.5 x 72.6 um) | r03, 00b8160, r20 |
 | Channels between tiles | at most 10 um | 8.5 um | r06, 2e90e27 |
-| SLVT share | at most 32% at each level | 0.3% (tile, routed), 0% (top) | r12, r11 |
+| SLVT share | at most 32% at each level | 0.3% (tile, routed; r20 0.7%), 0% (top) | r12, r11, r20 |
 | Routing layers | tile M1 to M6, top M1 to M7, M8 and M9 power | tile routed on M2 to M6, top on M2 to M7 | r12, r11 |
 | Static IR drop | tile 0.6%, top 1.8% (3% at 1.25 times the power) | tile 0.574% at 31.9 mW; top by sign-off VDD 0.68%, VDD_VEC 1.55%, VSS 2.83% (tile current at its pin stripes' centres, a tool row); with each tile's power spread over its pins (`make check-ir-spread`) VDD 0.68%, VDD_VEC 1.02%, VSS 0.84% | r12, r18 |
 | DRC and LVS | no class of error beyond a stock block's | tile and top: 0 judged markers, LVS clean (top: drc passes on 325 sampled windows and routing and lvs pass, r16 to r18) | r12, r18 |
