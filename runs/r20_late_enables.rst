@@ -118,6 +118,10 @@ spare. Detailed routing took about 2 h and ended with 0 markers. The ECO swapped
      - 142.7 x 72.6 um
      - 142.5 x 72.6 um
 
+.. image:: r20_tile_route.png
+   :width: 800
+   :alt: r20's routed tile, supplies hidden
+
 The new views pass ``make check-views VIEWS_DIR=build/vlsu_tile/views/tile`` at SS, TT and FF (worst 0.29 ps against the
 2.5 ps tolerance); insertion delay 274.4 ps at SS and 157.2 ps at FF.
 
