@@ -116,7 +116,7 @@ spare. Detailed routing took about 2 h and ended with 0 markers. The ECO swapped
      - 49,695, 6,330.0 um2, 65.1%, 0.7%
    * - outline
      - 142.7 x 72.6 um
-     - 142.5 x 72.6 um
+     - 142.67 x 72.63 um
 
 .. image:: r20_tile_route.png
    :width: 800

@@ -56,7 +56,7 @@ one invocation.
 | Tile size | about 26,000 cells | 36,016 synthesized at `LB_DEPTH` 2, 49,789 routed with hold and port buffers; r20: 36,015 and 49,695 | r01, r12, r20 |
 | Top size | about 12,000 cells | 19,006 synthesized, 4,688 of them clamps; 37,670 placed with port buffers and trees, 39,956 routed, 40,311 after the routed ECO, 40,680 after the hold stage (4,012 um2 by sign-off, without taps and fill) | r11, 95a31c9; r15, r17, r18 |
 | Tile starting utilization | 52% | 52.0% at the floorplan, 65.2% routed (r20: 65.1%) | r03, r12, r20 |
-| Tile outline | 2:1 | 142.7 x 72.6 um (r20: 142.5 x 72.6 um) | r03, 00b8160, r20 |
+| Tile outline | 2:1 | 142.7 x 72.6 um (r20: 142.67 x 72.63 um) | r03, 00b8160, r20 |
 | Channels between tiles | at most 10 um | 8.5 um | r06, 2e90e27 |
 | SLVT share | at most 32% at each level | 0.3% (tile, routed; r20 0.7%), 0% (top) | r12, r11, r20 |
 | Routing layers | tile M1 to M6, top M1 to M7, M8 and M9 power | tile routed on M2 to M6, top on M2 to M7 | r12, r11 |
