@@ -130,14 +130,15 @@ The new views pass ``make check-views VIEWS_DIR=build/vlsu_tile/views/tile`` at 
 set when the budget did not yet carry the top's derates), so at 32 ps a cell at SS it could add at most one. With the
 450 ps budget carrying the derates, a smaller guard would let those paths reach the target.
 
-Sign-off's electrical and slack checks on this tile (``signoff run signoff/vlsu_tile.toml -j 6 --only
-electrical,slack,clocks --out build/signoff/vlsu_tile_r20_parts``, not a sign-off run; its clock audit had not ended when
-this record was written, so clocks are not judged):
+Sign-off's electrical, slack and clocks checks on this tile (``signoff run signoff/vlsu_tile.toml -j 6 --only
+electrical,slack,clocks --out build/signoff/vlsu_tile_r20_parts``, not a sign-off run):
 
 - slack: pass, setup +15.9 ps at SS and hold +1.0 ps at FF in func, +5.42 ns and +1.0 ps in shift;
 - electrical: fail on slew at SS, 8 pins over 320 ps in func and shift (worst 385.5 ps at ``_50915_/A``, then 358.1 ps
   at ``_51523_/A``). Port buffers pass. Global routing had left 19 slew violators on long ``g_port`` QN and scan-in
-  nets, which r13's tile did not have at that point, and the ECO's swaps near the limit did not reach them.
+  nets, which r13's tile did not have at that point, and the ECO's swaps near the limit did not reach them;
+- clocks: fail on clock-pin slew at TT, 60.103 ps against 60 ps at one of 7,134 flops
+  (``u_st_link.spill_end[4]``), in func and shift. The other eight items pass.
 
 Tile sign-off on r19
 --------------------
@@ -201,6 +202,7 @@ Not done
 
 - The top has not been built on the r20 tile. Its views are in build/vlsu_tile/views, and ``make top-final`` takes
   them from the placement stage on.
-- No whole sign-off run on the r20 tile. The slew misses above fail it as it stands.
+- No whole sign-off run on the r20 tile. The slew misses above fail it as it stands, and so does the one clock pin
+  0.1 ps over its limit.
 - ``lane_ld_ready``'s hold at the top is expected to miss by about 20 ps at FF on the path into ``lane_ld_valid[2]``
   (0.8 ps in the tile's frame, and r19's top took about 25 ps from it).

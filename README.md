@@ -31,7 +31,8 @@ Three weaknesses stand beside that run:
   550 ps, and keeps their port buffers, whose removal by r19's edge stage failed the tile's electrical check. The r20
   tile is routed with them (0 router markers): alone, `lane_ld_ready` has +41.0 to +73.5 ps of setup into the clock
   gates and `mem_ld_valid` +32.6 ps at those budgets (r19: -25.2 and -11.4 ps), but `lane_ld_ready`'s hold fell to
-  +0.8 ps at FF, and sign-off's electrical check finds 8 pins over the 320 ps slew limit (worst 385.5 ps). The top
+  +0.8 ps at FF, sign-off's electrical check finds 8 pins over the 320 ps slew limit (worst 385.5 ps), and one clock
+  pin is 0.1 ps over its 60 ps limit at TT. The top
   has not yet been built on it.
 - Sign-off's drop check puts a tile's current at the centres of its pin stripes and reads VSS at 2.83%. With each
   tile's power spread over the cuts onto its pins, our own check (`make check-ir-spread`) reads 0.84%. The item is held
