@@ -208,4 +208,30 @@ Open, and next
   stage count aligns them at both. A negative minimum input budget in the tile's SDC, about the FF lead plus a margin,
   would put that hold into the tile once rather than at each of its 8,600 pins at the top.
 - Minimum and maximum views, read apart, for the tiles' clock-to-output arcs.
-- VSS drop by sign-off's check, held as a tool row with ``make check-ir-spread`` standing in.
+- VSS drop by sign-off's check, held as a tool row with ``make check-ir-spread`` standing in (passed later under
+  signoff 1.6d, below).
+
+Drop check under signoff 1.6d
+-----------------------------
+
+``signoff run signoff/vlsu_top.toml --only ir -j 2`` on r18's final layout, under signoff 1.6d (not a sign-off run):
+pass, 3 of 3 items, 1,044 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Supply
+     - Drop (limit 1.8%)
+     - Worst point
+   * - VDD
+     - 0.68% (4.77 mV)
+     - ``clkbuf_0_clk_tap_3_net_regs``
+   * - VDD_VEC
+     - 0.19% (1.32 mV)
+     - ``input1266``
+   * - VSS
+     - 0.72% (5.02 mV)
+     - ``clk_trunk_centre_12``
+
+The tool row ``vlsu_top:ir`` is removed from ``signoff/pending``.
+

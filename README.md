@@ -34,9 +34,9 @@ Three weaknesses stand beside that run:
   +0.8 ps at FF, sign-off's electrical check finds 8 pins over the 320 ps slew limit (worst 385.5 ps), and one clock
   pin is 0.1 ps over its 60 ps limit at TT. The top
   has not yet been built on it.
-- Sign-off's drop check puts a tile's current at the centres of its pin stripes and reads VSS at 2.83%. With each
-  tile's power spread over the cuts onto its pins, our own check (`make check-ir-spread`) reads 0.84%. The item is held
-  as a tool row in `signoff/pending`.
+- Sign-off's drop check (signoff 1.6d) passes on r18's top: VDD 0.68%, VDD_VEC 0.19%, VSS 0.72% against 1.8%. The
+  earlier release put a tile's current at the centres of its pin stripes and read VSS at 2.83%; that item was held as a
+  tool row, which is now removed. Our own `make check-ir-spread` stays as a cross-check (r18: VSS 0.84%).
 
 A whole `make signoff` from an empty build folder takes longer than the eight hours that a run may take on this machine: the tile part
 took 3 h 37 min in r13 (detailed routing 2 h 31 min); the top took 2 h 34 min from floorplan to global route and 1 h 40 min
@@ -61,7 +61,7 @@ one invocation.
 | Channels between tiles | at most 10 um | 8.5 um | r06, 2e90e27 |
 | SLVT share | at most 32% at each level | 0.3% (tile, routed; r20 0.7%), 0% (top) | r12, r11, r20 |
 | Routing layers | tile M1 to M6, top M1 to M7, M8 and M9 power | tile routed on M2 to M6, top on M2 to M7 | r12, r11 |
-| Static IR drop | tile 0.6%, top 1.8% (3% at 1.25 times the power) | tile 0.574% at 31.9 mW; top by sign-off VDD 0.68%, VDD_VEC 1.55%, VSS 2.83% (tile current at its pin stripes' centres, a tool row); with each tile's power spread over its pins (`make check-ir-spread`) VDD 0.68%, VDD_VEC 1.02%, VSS 0.84% | r12, r18 |
+| Static IR drop | tile 0.6%, top 1.8% (3% at 1.25 times the power) | tile 0.574% at 31.9 mW; top by sign-off 1.6d VDD 0.68%, VDD_VEC 0.19%, VSS 0.72%; with each tile's power spread over its pins (`make check-ir-spread`) VDD 0.68%, VDD_VEC 1.02%, VSS 0.84% | r12, r18 |
 | DRC and LVS | no class of error beyond a stock block's | tile and top: 0 judged markers, LVS clean (top: drc passes on 325 sampled windows and routing and lvs pass, r16 to r18) | r12, r18 |
 | Clock | tile clock-pin slew at most 60 ps at TT | tile 54.9 ps, port skew 36.9 ps, insertion 273 ps at SS; top: clock slew 26.8 ps, port skew on clk 30.2 ps (limit 47.2), insertion 660 ps at SS | r12, r18 |
 | Scan | every chain shifts | tile 4 chains, 1,848 cycles; top 34 chains, 2,238 cycles in 2,939 s on r18 (`make check-scan`, `make check-scan-top`) | r09 and r13, r18 own checks |
