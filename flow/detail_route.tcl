@@ -1,9 +1,9 @@
 source [file dirname [info script]]/tile_setup.tcl
 
-read_db $build/7_edge.odb
+read_db $build/7_fix.odb
 set reports $build/reports
 if {![grt::have_routes]} {
-  error "detail route: 7_edge.odb holds no global routes"
+  error "detail route: 7_fix.odb holds no global routes"
 }
 
 # DETAILED ROUTE

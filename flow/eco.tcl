@@ -145,6 +145,51 @@ for {set pass 1} {$pass <= $::env(TILE_ECO_PASSES)} {incr pass} {
     break
   }
 }
+# EDGE HOLD
+# The swaps speed up the flow-control inputs' hold branches too (run r20:
+# lane_ld_ready[2] into lane_ld_valid[2] fell from 23.5 to 0.8 ps at FF). A
+# swapped cell on such a branch under the edge target goes back to its own
+# flavour unless setup through it then falls under the margin.
+proc worst_through {pin} {
+  set ends [find_timing_paths -through $pin -path_delay max -scenes ss -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $ends] == 0} {
+    return 1e6
+  }
+  return [get_property [lindex $ends 0] slack]
+}
+set restored 0
+set kept_fast 0
+foreach port $::env(TILE_EDGE_PORTS) {
+  set ends [find_timing_paths -from [get_ports $port] -path_delay min -scenes ff -group_path_count 10000 \
+    -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max [expr {$::env(TILE_EDGE_HOLD_TARGET) - 0.05}]]
+  set outputs {}
+  foreach end $ends {
+    foreach point [get_property $end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] eq "output" && [string first / [get_full_name $pin]] >= 0} {
+        lappend outputs [get_full_name $pin]
+      }
+    }
+  }
+  foreach name [lsort -unique $outputs] {
+    set pin [get_pins $name]
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {![dict exists $originals $inst]} {
+      continue
+    }
+    set fast [$inst getMaster]
+    $inst swapMaster [dict get $originals $inst]
+    if {[worst_through $pin] < $::env(TILE_ECO_SETUP_MARGIN)} {
+      $inst swapMaster $fast
+      incr kept_fast
+    } else {
+      dict unset originals $inst
+      incr restored
+    }
+  }
+}
+puts "eco: $restored cells on the inputs' short hold branches back to their own flavour, $kept_fast kept for setup"
+
 set hold [sta::worst_slack -corner ff -min]
 if {$hold < 0} {
   error [format "eco: hold at FF is %.1f ps after the swap" $hold]

@@ -98,12 +98,22 @@ TILE_ECO_SLEW_PCT ?= 15
 # Cell delays are BUFx2_R's with 0.4 fF at 30 ps (FF) and 60 ps (SS).
 TILE_EDGE_PORTS ?= lane_ld_ready[0] lane_ld_ready[1] lane_ld_ready[2] lane_ld_ready[3] mem_ld_valid
 TILE_EDGE_HOLD_TARGET ?= 50
-TILE_EDGE_SETUP_GUARD ?= 60
+# The setup guard was 60 ps while the budgets left the top's derates out; with
+# 450 and 550 ps carrying them (8801b1c) it is the ECO's 25 ps margin and 15 ps
+# more for the step from global route to extraction.
+TILE_EDGE_SETUP_GUARD ?= 40
 TILE_EDGE_NET_GUARD ?= 90
 TILE_EDGE_BUFFER ?= BUFx2_ASAP7_75t_R
 TILE_EDGE_CELL_FF_PS ?= 13
 TILE_EDGE_CELL_SS_PS ?= 32
 TILE_EDGE_PASSES ?= 4
+
+# Slew and clock-pin repair on the global route, before detailed routing. The
+# rounds end when no pin is over the margin; clock pins are judged at SS on
+# global-route estimates, where sign-off's 60 ps at TT read 59 ps (run r20).
+TILE_FIX_SLEW_PCT ?= 25
+TILE_FIX_ROUNDS ?= 3
+TILE_FIX_CLOCK_SLEW_PS ?= 52
 
 # Fill and views
 TILE_FILL_CELLS ?= $(foreach tag,$(TILE_FINAL_TAGS),$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(tag)))
@@ -159,6 +169,8 @@ TILE_ENV = TILE_BUILD='$(TILE_BUILD)' TILE_SDC='$(TILE_SDC)' TILE_RTL='$(TILE_RT
   TILE_EDGE_BUFFER='$(TILE_EDGE_BUFFER)' TILE_EDGE_CELL_FF_PS='$(TILE_EDGE_CELL_FF_PS)' \
   TILE_EDGE_CELL_SS_PS='$(TILE_EDGE_CELL_SS_PS)' TILE_EDGE_PASSES='$(TILE_EDGE_PASSES)' \
   TILE_ECO_LIBS_SS='$(TILE_ECO_LIBS_SS)' TILE_ECO_LIBS_FF='$(TILE_ECO_LIBS_FF)' \
+  TILE_FIX_SLEW_PCT='$(TILE_FIX_SLEW_PCT)' TILE_FIX_ROUNDS='$(TILE_FIX_ROUNDS)' \
+  TILE_FIX_CLOCK_SLEW_PS='$(TILE_FIX_CLOCK_SLEW_PS)' \
   OMP_NUM_THREADS=$(TILE_THREADS)
 
 B := $(TILE_BUILD)
@@ -188,16 +200,18 @@ TILE_PLACE_SETTINGS = '$(TILE_PLACE_DENSITY)' '$(TILE_SLVT_MAX_PCT)' '$(TILE_SCA
 TILE_REPAIR_SETTINGS = '$(TILE_EDGE_PORTS)' '$(TILE_SLVT_MAX_PCT)' '$(TILE_SETUP_MARGIN)' '$(TILE_HOLD_MARGIN)' '$(TILE_HOLD_BUFFER_PCT)' \
   '$(TILE_SIGNAL_LAYERS)' '$(TILE_CLOCK_LAYERS)' '$(TILE_LAYER_ADJUST)' '$(TILE_SLEW_MARGIN)'
 TILE_ROUTE_SETTINGS = $(TILE_REPAIR_SETTINGS) '$(TILE_ROUTE_ITERATIONS)' '$(TILE_DETAIL_ROUTE_ITERATIONS)'
-TILE_ECO_SETTINGS = '$(TILE_ECO_VT)' '$(TILE_ECO_PASSES)' '$(TILE_ECO_SETUP_MARGIN)' '$(TILE_ECO_SLEW_PCT)' '$(TILE_SLVT_MAX_PCT)' '$(TILE_SDC_FUNC)' '$(TILE_PLATFORM)'
+TILE_ECO_SETTINGS = '$(TILE_ECO_VT)' '$(TILE_ECO_PASSES)' '$(TILE_ECO_SETUP_MARGIN)' '$(TILE_ECO_SLEW_PCT)' '$(TILE_SLVT_MAX_PCT)' '$(TILE_SDC_FUNC)' '$(TILE_PLATFORM)' \
+  '$(TILE_EDGE_PORTS)' '$(TILE_EDGE_HOLD_TARGET)'
 TILE_EDGE_SETTINGS = '$(TILE_EDGE_PORTS)' '$(TILE_EDGE_HOLD_TARGET)' '$(TILE_EDGE_SETUP_GUARD)' '$(TILE_EDGE_NET_GUARD)' \
   '$(TILE_EDGE_BUFFER)' '$(TILE_EDGE_CELL_FF_PS)' '$(TILE_EDGE_CELL_SS_PS)' '$(TILE_EDGE_PASSES)' \
   $(TILE_ROUTE_SETTINGS)
+TILE_FIX_SETTINGS = '$(TILE_FIX_SLEW_PCT)' '$(TILE_FIX_ROUNDS)' '$(TILE_FIX_CLOCK_SLEW_PS)' $(TILE_ROUTE_SETTINGS)
 TILE_FINAL_SETTINGS = '$(TILE_FILL_CELLS)' '$(TILE_VT)' '$(TILE_ECO_VT)' '$(TILE_PLATFORM)'
 TILE_CTS_SETTINGS = '$(TILE_CLOCK_BUFFER)' '$(TILE_CLOCK_CLUSTER_SIZE)' '$(TILE_CLOCK_CLUSTER_DIAMETER)' $(TILE_REPAIR_SETTINGS)
 
 .SECONDARY: $(foreach corner,$(TILE_VIEW_CORNERS),$(B)/stamps/views_lib_$(corner).sha)
 
-.PHONY: tile-synth tile-floorplan tile-pins tile-pdn tile-global-place tile-place tile-cts tile-route tile-eco tile-edge \
+.PHONY: tile-synth tile-floorplan tile-pins tile-pdn tile-global-place tile-place tile-cts tile-route tile-fix tile-eco tile-edge \
   tile-final tile-views tile-clean FORCE
 FORCE:
 
@@ -340,7 +354,21 @@ $(B)/7_edge.odb: $(B)/stamps/7_edge.sha
 	@grep -E '^edge' $(B)/logs/7_1_edge.log
 	@cat $(B)/reports/edge_summary.txt
 
-$(B)/stamps/7_route.sha: $(B)/7_edge.odb FORCE
+# FIX: slew repair rounds and clock-pin leaves on the global route, each with an
+# incremental global route
+tile-fix: $(B)/7_fix.odb
+
+$(B)/stamps/7_fix.sha: $(B)/7_edge.odb FORCE
+	$(call tile_stamp,$(TILE_SDC) $(TILE_COMMON) $(TILE_REPORT) $(FLOW_DIR)/route_fix.tcl,$(TILE_FIX_SETTINGS))
+
+$(B)/7_fix.odb: $(B)/stamps/7_fix.sha
+	@echo "fix: slew and clock pins on the global route"
+	@$(TILE_OPENROAD) $(FLOW_DIR)/route_fix.tcl > $(B)/logs/7_1_fix.log 2>&1 \
+	  || { tail -20 $(B)/logs/7_1_fix.log; rm -f $@; exit 1; }
+	@grep -E '^fix' $(B)/logs/7_1_fix.log
+	@cat $(B)/reports/fix_summary.txt
+
+$(B)/stamps/7_route.sha: $(B)/7_fix.odb FORCE
 	$(call tile_stamp,$(TILE_COMMON) $(FLOW_DIR)/detail_route.tcl,$(TILE_ROUTE_SETTINGS))
 
 $(B)/7_route.odb: $(B)/stamps/7_route.sha
