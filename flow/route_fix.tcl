@@ -97,6 +97,23 @@ set clock_after [worst_clock_slew]
 puts [format "fix: worst clock-pin slew %.1f ps before, %.1f ps after at SS, %d leaf buffers" \
   $clock_before $clock_after $clock_buffers]
 
+# HOLD
+# Slew repair rebuffers long scan-in nets and can take their hold buffers
+# with it: the route stage's last slew repair left QN-to-SI hops at -9.0 ps
+# after its hold repair had reached +15 ps, and the ECO's flavour swaps could
+# not close the last one after routing (runs r20 and r21: -0.4 ps from an
+# SDFHx2_R). The flow-control inputs' hold stays with the edge stage.
+set hold_before [sta::worst_slack -corner ff -min]
+set_false_path -hold -from [get_ports $::env(TILE_EDGE_PORTS)]
+repair_timing -hold -hold_margin $::env(TILE_HOLD_MARGIN) -setup_margin $::env(TILE_SETUP_MARGIN) \
+  -max_buffer_percent $::env(TILE_HOLD_BUFFER_PCT)
+unset_path_exceptions -hold -from [get_ports $::env(TILE_EDGE_PORTS)]
+reroute
+set hold_after [sta::worst_slack -corner ff -min]
+set slew_final [slew_violators $slew_limit]
+puts [format "fix: hold WNS %.1f ps before, %.1f ps after repair at FF; %d pins over %.0f ps" \
+  $hold_before $hold_after $slew_final $slew_limit]
+
 global_connect
 check_placement -verbose
 
@@ -110,6 +127,8 @@ tile_summary $reports/fix_after_summary.txt
 set file [open $reports/fix_summary.txt w]
 puts $file [format "slew: pins over %.0f ps at SS by round: %s; %d after; %d cells added" $slew_limit \
   [join $slew_rounds ", "] $slew_after $slew_cells]
+puts $file [format "hold: WNS %.1f ps before, %.1f ps after repair at FF; slew: %d pins over %.0f ps at the end" \
+  $hold_before $hold_after $slew_final $slew_limit]
 puts $file [format "clock pins: worst %.1f ps before, %.1f ps after at SS; %d leaf buffers for sinks over %s ps" \
   $clock_before $clock_after $clock_buffers $::env(TILE_FIX_CLOCK_SLEW_PS)]
 close $file
