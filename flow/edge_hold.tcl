@@ -183,20 +183,22 @@ for {set pass 1} {$pass <= $::env(TILE_EDGE_PASSES)} {incr pass} {
 }
 
 # LEGALIZE
-# Every old cell is locked, so that only the new buffers move.
-set locked 0
+# Every old cell is locked, so that only the new buffers move. Only the cells
+# locked here are placed again: the taps stay locked (run r21's taps were
+# freed here and moved in the next legalization, 36 cells then lay over 30 um
+# from a tap).
+set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $original [$inst getName]]} {
     $inst setPlacementStatus LOCKED
-    incr locked
+    lappend locked $inst
   }
 }
 detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
 }
+set locked [llength $locked]
 global_connect
 check_placement -verbose
 set moved 0.0

@@ -11,6 +11,13 @@ set dbu [$block getDbUnitsPerMicron]
 estimate_parasitics -global_routing
 tile_summary $reports/fix_before_summary.txt
 
+# The taps must stay where the floorplan put them through every legalization.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_WELLTAP" && [$inst getPlacementStatus] ni {LOCKED FIRM COVER}} {
+    error "fix: tap [$inst getName] is [$inst getPlacementStatus], so legalization could move it"
+  }
+}
+
 proc slew_violators {limit} {
   set_max_transition $limit [current_design]
   set count [sta::max_slew_violation_count]
