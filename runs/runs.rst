@@ -282,3 +282,25 @@ both on global-route parasitics with ideal clocks until a clock tree exists. Ove
      - 0 router markers
      - 49,695
      - 6,330
+   * - :doc:`r21_tile_fix`
+     - e0243f6
+     - top
+     - global route on r20's tile views
+     - -11.2 (clamp enable to ``mem_st_data``)
+     - -47.8
+     - -5.9 (``lane_ld_ready[6]`` into ``u_tile_1``)
+     - 0
+     - not routed
+     -
+     -
+   * - :doc:`r21_tile_fix`
+     - a0e1529
+     - tile
+     - GDS, fix stage on the global route; taps moved by the fix stage's legalization
+     - +1.5 (flow SDC)
+     - 0.0
+     - +10.3
+     - 0
+     - 0 router markers
+     - 49,764
+     - 6,337

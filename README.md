@@ -12,7 +12,8 @@ The design is not signed off. Both levels are routed to GDS. The tile is signed 
 r13, which rebuilt it from a clean checkout with `make signoff` and repeated r12 exactly. The last routed top is r18
 (runs/r18_top_hold.rst): r17's routed ECO with a hold stage on its extracted wires. Its whole sign-off run, the top's
 first, ends SIGNOFF OPEN: 29 checks pass, among them setup and hold in every mode, clocks, electrical, drc, lvs and
-routing, and the one open item is the VSS drop, held as a tool row. The own checks on r18 pass (clamps, isolation,
+routing, and the one open item was the VSS drop, held as a tool row, which sign-off 1.6d passes on the same layout
+(0.72%). The own checks on r18 pass (clamps, isolation,
 four-state reset, scan, spread drop) except flat timing (see the table).
 
 Three weaknesses stand beside that run:
@@ -32,8 +33,15 @@ Three weaknesses stand beside that run:
   tile is routed with them (0 router markers): alone, `lane_ld_ready` has +41.0 to +73.5 ps of setup into the clock
   gates and `mem_ld_valid` +32.6 ps at those budgets (r19: -25.2 and -11.4 ps), but `lane_ld_ready`'s hold fell to
   +0.8 ps at FF, sign-off's electrical check finds 8 pins over the 320 ps slew limit (worst 385.5 ps), and one clock
-  pin is 0.1 ps over its 60 ps limit at TT. The top
-  has not yet been built on it.
+  pin is 0.1 ps over its 60 ps limit at TT. On r20's views the top reaches global route at -11.2 ps of setup (the
+  clamp enable) and -5.9 ps of hold (`lane_ld_ready` into the tiles), r15 there: -28.6 and +0.4 ps.
+- Run r21 (runs/r21_tile_fix.rst) adds a stage on the tile's global route before detailed routing: slew repair rounds
+  to 240 ps, a leaf buffer for the clock sinks over 52 ps at SS, and hold repair; the ECO no longer speeds up the
+  inputs' hold branches. The r21 tile routes with 0 markers and passes sign-off's electrical, clocks and slack checks
+  (clock-pin slew 41.2 ps at TT, `lane_ld_ready` hold +18.7 ps and setup into the gates +42.2 ps alone), but its taps
+  left their columns: the edge stage had unlocked them, and sign-off's placement check fails (36 cells up to 39.96 um
+  from a tap). The edge stage is mended (a318073); the tile is to be routed again from there, and the top has not yet
+  been built on it.
 - Sign-off's drop check (signoff 1.6d) passes on r18's top: VDD 0.68%, VDD_VEC 0.19%, VSS 0.72% against 1.8%. The
   earlier release put a tile's current at the centres of its pin stripes and read VSS at 2.83%; that item was held as a
   tool row, which is now removed. Our own `make check-ir-spread` stays as a cross-check (r18: VSS 0.84%).
@@ -54,16 +62,16 @@ one invocation.
 | Hold at FF | no negative slack | tile routed, sign-off: +6.5 ps; top routed, sign-off: +1.1 ps in func, +1.7 ps in shift, by the tiles' views; with the corrected views, 4,048 tile input pins below 0 (worst -19.6 ps); flat, budgets from sign-off's top register: -19.2 ps in func and -18.7 ps in shift at FF, -24.7 ps at SS, all at tile input registers | r12, r18, r18 own checks (b2212f5) |
 | Load and store rate | at least 506.88 bytes a cycle each way | 512 and 512 (bench run workload) | r12, a3452b2 |
 | Latency, every offset and width | fixed, at most 5 cycles | loads 5 to 5, stores 4 to 4 | r12, a3452b2 |
-| Tile size | about 26,000 cells | 36,016 synthesized at `LB_DEPTH` 2, 49,789 routed with hold and port buffers; r20: 36,015 and 49,695 | r01, r12, r20 |
+| Tile size | about 26,000 cells | 36,016 synthesized at `LB_DEPTH` 2, 49,789 routed with hold and port buffers; r20: 36,015 and 49,695; r21: 49,764 | r01, r12, r20, r21 |
 | Top size | about 12,000 cells | 19,006 synthesized, 4,688 of them clamps; 37,670 placed with port buffers and trees, 39,956 routed, 40,311 after the routed ECO, 40,680 after the hold stage (4,012 um2 by sign-off, without taps and fill) | r11, 95a31c9; r15, r17, r18 |
 | Tile starting utilization | 52% | 52.0% at the floorplan, 65.2% routed (r20: 65.1%) | r03, r12, r20 |
 | Tile outline | 2:1 | 142.7 x 72.6 um (r20: 142.67 x 72.63 um) | r03, 00b8160, r20 |
 | Channels between tiles | at most 10 um | 8.5 um | r06, 2e90e27 |
-| SLVT share | at most 32% at each level | 0.3% (tile, routed; r20 0.7%), 0% (top) | r12, r11, r20 |
+| SLVT share | at most 32% at each level | 0.3% (tile, routed; r20 0.7%, r21 0.6%), 0% (top) | r12, r11, r20, r21 |
 | Routing layers | tile M1 to M6, top M1 to M7, M8 and M9 power | tile routed on M2 to M6, top on M2 to M7 | r12, r11 |
 | Static IR drop | tile 0.6%, top 1.8% (3% at 1.25 times the power) | tile 0.574% at 31.9 mW; top by sign-off 1.6d VDD 0.68%, VDD_VEC 0.19%, VSS 0.72%; with each tile's power spread over its pins (`make check-ir-spread`) VDD 0.68%, VDD_VEC 1.02%, VSS 0.84% | r12, r18 |
 | DRC and LVS | no class of error beyond a stock block's | tile and top: 0 judged markers, LVS clean (top: drc passes on 325 sampled windows and routing and lvs pass, r16 to r18) | r12, r18 |
-| Clock | tile clock-pin slew at most 60 ps at TT | tile 54.9 ps, port skew 36.9 ps, insertion 273 ps at SS; top: clock slew 26.8 ps, port skew on clk 30.2 ps (limit 47.2), insertion 660 ps at SS | r12, r18 |
+| Clock | tile clock-pin slew at most 60 ps at TT | tile 54.9 ps (r21: 41.2 ps; r20: 60.1 ps, over), port skew 36.9 ps, insertion 273 ps at SS; top: clock slew 26.8 ps, port skew on clk 30.2 ps (limit 47.2), insertion 660 ps at SS | r12, r18 |
 | Scan | every chain shifts | tile 4 chains, 1,848 cycles; top 34 chains, 2,238 cycles in 2,939 s on r18 (`make check-scan`, `make check-scan-top`) | r09 and r13, r18 own checks |
 | Four-state reset | no control output unknown after reset | tile and top final netlists, 300 cycles (`make check-xprop`) | r13 tile, r18 top |
 | Isolation simulation | no unknown at top flops or north outputs | holds on the final top of r18 (and r10, r11, r15, r17): 2,303 registers and 15 north-edge outputs known in each of 3,000 cycles (`make check-isolation`) | r18 |
