@@ -2,7 +2,7 @@ source [file dirname [info script]]/tile_setup.tcl
 source [file dirname [info script]]/tile_report.tcl
 source [file dirname [info script]]/tile_eco.tcl
 
-read_db $build/7_route.odb
+read_db $build/7_leaf.odb
 foreach lef $::env(TILE_ECO_LEFS) {
   read_lef -library $lef
 }
@@ -11,8 +11,8 @@ set ::clock_tree_built 1
 tile_timing_setup
 set reports $build/reports
 
-read_spef -corner ss $build/7_route.spef
-read_spef -corner ff $build/7_route.spef
+read_spef -corner ss $build/7_leaf.spef
+read_spef -corner ff $build/7_leaf.spef
 tile_summary $reports/eco_before_summary.txt
 
 # VT SWAP

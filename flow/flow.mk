@@ -380,18 +380,35 @@ $(B)/7_route.odb: $(B)/stamps/7_route.sha
 	  echo "route: $$markers DRC markers"; \
 	  if [ "$$markers" -ne 0 ]; then echo "route: the database is kept with its markers for sign-off's drc and routing checks"; fi
 
+# LEAF: the fix stage's clock leaves below a buffer take their input from the
+# net above, on the routed tile
+tile-leaf: $(B)/7_leaf.odb
+
+$(B)/stamps/7_leaf.sha: $(B)/7_route.odb FORCE
+	$(call tile_stamp,$(TILE_COMMON) $(FLOW_DIR)/leaf_eco.tcl,$(TILE_ROUTE_SETTINGS))
+
+$(B)/7_leaf.odb: $(B)/stamps/7_leaf.sha
+	@echo "leaf: clock leaves from the net above, detailed route"
+	@$(TILE_OPENROAD) $(FLOW_DIR)/leaf_eco.tcl > $(B)/logs/7_2_leaf.log 2>&1 \
+	  || { tail -20 $(B)/logs/7_2_leaf.log; rm -f $@; exit 1; }
+	@grep -E '^leaf' $(B)/logs/7_2_leaf.log
+	@test -f $(B)/reports/leaf_drc.rpt || { echo "leaf: no DRC report"; rm -f $@; exit 1; }
+	@markers=$$(grep -c '^violation type' $(B)/reports/leaf_drc.rpt); \
+	  echo "leaf: $$markers DRC markers"; \
+	  if [ "$$markers" -ne 0 ]; then echo "leaf: the database is kept with its markers for sign-off's drc and routing checks"; fi
+
 # ECO: faster flavours swapped in place on the routed tile, by slack in the
 # functional mode on extracted parasitics. Scan shift is timed at 10 ns in its
 # own mode, so the flow SDC's scan_en paths at 943 ps are left out here.
 tile-eco: $(B)/7_eco.odb
 
-$(B)/stamps/7_eco.sha: $(B)/7_route.odb FORCE
+$(B)/stamps/7_eco.sha: $(B)/7_leaf.odb FORCE
 	$(call tile_stamp,$(TILE_SDC) $(TILE_SDC_FUNC) $(TILE_COMMON) $(TILE_REPORT) $(TILE_ECO) $(FLOW_DIR)/extract.tcl \
 	  $(FLOW_DIR)/eco.tcl,$(TILE_ECO_SETTINGS))
 
 $(B)/7_eco.odb: $(B)/stamps/7_eco.sha
 	@echo "eco: extraction, flavour swap"
-	@TILE_EXTRACT_ODB=$(B)/7_route.odb TILE_EXTRACT_SPEF=$(B)/7_route.spef $(TILE_OPENROAD) $(FLOW_DIR)/extract.tcl \
+	@TILE_EXTRACT_ODB=$(B)/7_leaf.odb TILE_EXTRACT_SPEF=$(B)/7_leaf.spef $(TILE_OPENROAD) $(FLOW_DIR)/extract.tcl \
 	  > $(B)/logs/7_3_extract.log 2>&1 || { tail -20 $(B)/logs/7_3_extract.log; exit 1; }
 	@$(TILE_ENV) TILE_SDC='$(TILE_SDC_FUNC)' openroad -no_init -no_splash -exit -threads $(TILE_THREADS) \
 	  $(FLOW_DIR)/eco.tcl > $(B)/logs/7_4_eco.log 2>&1 || { tail -20 $(B)/logs/7_4_eco.log; rm -f $@; exit 1; }

@@ -59,10 +59,9 @@ puts [format "fix: %d pins over %.0f ps after repair, %d cells added" $slew_afte
 # Sign-off limits clock-pin slew to 60 ps at TT. On run r20's leaves that was
 # about 65 ps at SS extracted and 59 ps at SS on global-route estimates
 # (u_st_link.spill_end[4]: 60.1, 64.9 and 59.1 ps). Sinks over the setting move
-# to a new leaf buffer at their centre. Where the old leaf is a buffer, the new
-# one hangs beside it from the net above, so that its sinks keep the tree's
-# depth. Driven from the old leaf, two port registers of run r24 came 61 ps
-# late at SS, over sign-off's port skew limit of 47.15 ps.
+# to a new leaf buffer at their centre, driven from the old leaf. Where the old
+# leaf is a buffer, the leaf stage moves the new buffer's input to the net above
+# once the tile is routed (leaf_eco.tcl).
 proc clock_sinks_over {limit} {
   set found [dict create]
   foreach pin [get_pins -hierarchical */CLK] {
@@ -82,7 +81,6 @@ proc worst_clock_slew {} {
 
 set clock_before [worst_clock_slew]
 set clock_buffers 0
-global_route -start_incremental
 dict for {net pins} [clock_sinks_over $::env(TILE_FIX_CLOCK_SLEW_PS)] {
   set driver [get_pins -of_objects [get_nets $net] -filter "direction == output"]
   set master [get_property [$driver instance] ref_name]
@@ -98,25 +96,12 @@ dict for {net pins} [clock_sinks_over $::env(TILE_FIX_CLOCK_SLEW_PS)] {
   # insert_buffer may add a number to the names
   set leaf [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
   $leaf setSigType CLOCK
-  set source $net
-  set old [sta::sta_to_db_inst [$driver instance]]
-  if {[string match BUF* $master]} {
-    set above [[$old findITerm A] getNet]
-    foreach iterm [$leaf getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set input [[$iterm getInst] findITerm A]
-      }
-    }
-    $input disconnect
-    $input connect $above
-    set source [$above getName]
-  }
-  puts [format "fix: a %s at (%.1f, %.1f) um drives %d sinks of %s, from %s" $master $x $y [llength $pins] $net $source]
+  puts [format "fix: a %s at (%.1f, %.1f) um drives %d sinks of %s" $master $x $y [llength $pins] $net]
   incr clock_buffers
 }
-detailed_placement
-global_route -end_incremental
-estimate_parasitics -global_routing
+if {$clock_buffers > 0} {
+  reroute
+}
 set clock_after [worst_clock_slew]
 puts [format "fix: worst clock-pin slew %.1f ps before, %.1f ps after at SS, %d leaf buffers" \
   $clock_before $clock_after $clock_buffers]
