@@ -200,6 +200,17 @@ define top_run
 	@$(2) > $(TB)/logs/$(1).log 2>&1 || { tail -30 $(TB)/logs/$(1).log; echo "$(1) failed"; exit 1; }
 endef
 
+# A stage whose incremental route notes a net for pin access runs again.
+define top_run_noted
+	@rm -f $(TB)/reports/$(3)_free_nets.txt
+	@for try in 1 2 3 4 5 6; do \
+	  if $(2) > $(TB)/logs/$(1).log 2>&1; then exit 0; fi; \
+	  grep -q '^$(3): pin access, the stage runs again' $(TB)/logs/$(1).log \
+	    || { tail -30 $(TB)/logs/$(1).log; echo "$(1) failed"; exit 1; }; \
+	  grep '^$(3): pin access' $(TB)/logs/$(1).log; cp $(TB)/logs/$(1).log $(TB)/logs/$(1)_try$$try.log; \
+	done; echo "$(1) failed: the route stopped for pin access in 6 tries"; exit 1
+endef
+
 TOP_SYNTH_SETTINGS = '$(TOP_VT)' '$(TOP_CLOCK_PS)' '$(TOP_DONT_USE)' '$(TOP_PLATFORM)' '$(TOP_SLVT_MAX_PCT)' \
   '$(TOP_CLAMP_CELLS)'
 TOP_FLOORPLAN_SETTINGS = '$(TOP_CHANNEL_MIN)' '$(TOP_SIDE_MARGIN)' '$(TOP_BUMP_SIZE)' '$(TOP_BUMP_MARGIN)' \
@@ -392,11 +403,11 @@ top-eco: $(TB)/8_eco.odb
 
 $(TB)/stamps/8_eco.sha: $(TB)/8_route.odb FORCE
 	$(call top_stamp,$(TOP_SDC) $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) constraints/vlsu_top_common.sdc $(TOP_COMMON) \
-	  $(TOP_FLOW_DIR)/eco.tcl,$(TOP_ECO_SETTINGS))
+	  $(TOP_FLOW_DIR)/eco.tcl $(TOP_FLOW_DIR)/route_retry.tcl,$(TOP_ECO_SETTINGS))
 
 $(TB)/8_eco.odb: $(TB)/stamps/8_eco.sha
 	@echo "top eco: extraction, hold by flavour"
-	$(call top_run,8_3_eco,$(TOP_OPENROAD) $(TOP_FLOW_DIR)/eco.tcl)
+	$(call top_run_noted,8_3_eco,$(TOP_OPENROAD) $(TOP_FLOW_DIR)/eco.tcl,eco)
 	@grep -E '^eco' $(TB)/logs/8_3_eco.log
 
 # 8 HOLD: buffers on the hold misses left after the ECO, on its extracted route
@@ -404,11 +415,11 @@ top-hold: $(TB)/8_hold.odb
 
 $(TB)/stamps/8_hold.sha: $(TB)/8_eco.odb FORCE
 	$(call top_stamp,$(TOP_SDC) $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) constraints/vlsu_top_common.sdc $(TOP_COMMON) \
-	  $(TOP_FLOW_DIR)/eco_hold.tcl,'$(TOP_HOLD_TOUCH_MARGIN)' '$(TOP_SETUP_MARGIN)')
+	  $(TOP_FLOW_DIR)/eco_hold.tcl $(TOP_FLOW_DIR)/route_retry.tcl,'$(TOP_HOLD_TOUCH_MARGIN)' '$(TOP_SETUP_MARGIN)')
 
 $(TB)/8_hold.odb: $(TB)/stamps/8_hold.sha
 	@echo "top hold: buffers on the extracted ECO route"
-	$(call top_run,8_4_hold,$(TOP_OPENROAD) $(TOP_FLOW_DIR)/eco_hold.tcl)
+	$(call top_run_noted,8_4_hold,$(TOP_OPENROAD) $(TOP_FLOW_DIR)/eco_hold.tcl,hold)
 	@grep -E '^hold' $(TB)/logs/8_4_hold.log
 	@mv $(TB)/8_hold.tmp.odb $@
 

@@ -1,5 +1,6 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/centre_tap.tcl
+source [file dirname [info script]]/route_retry.tcl
 
 read_db $build/8_route.odb
 read_corners
@@ -228,8 +229,9 @@ foreach inst [$block getInsts] {
 }
 puts "eco: wires of $touched nets removed for routing"
 global_route -end_incremental
-file delete -force $reports/eco_route_drc.rpt
-detailed_route -output_drc $reports/eco_route_drc.rpt -droute_end_iter $::env(TOP_DETAIL_ROUTE_ITERATIONS) -verbose 1
+set freed [free_noted_nets eco]
+puts "eco: [llength $freed] more nets routed again for pin access"
+route_or_note eco $reports/eco_route_drc.rpt
 check_antennas -report_file $reports/eco_route_antennas.txt
 if {![design_is_routed]} {
   error "eco: some nets are not routed"

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/route_retry.tcl
 
 read_db $build/8_eco.odb
 read_corners
@@ -127,8 +128,9 @@ global_route -end_incremental
 # With nothing added or moved, the ECO's route and its extraction stand.
 set rerouted [expr {$added > 0 || $touched > 0}]
 if {$rerouted} {
-  file delete -force $reports/hold_route_drc.rpt
-  detailed_route -output_drc $reports/hold_route_drc.rpt -droute_end_iter $::env(TOP_DETAIL_ROUTE_ITERATIONS) -verbose 1
+  set freed [free_noted_nets hold]
+  puts "hold: [llength $freed] more nets routed again for pin access"
+  route_or_note hold $reports/hold_route_drc.rpt
   check_antennas -report_file $reports/hold_route_antennas.txt
   if {![design_is_routed]} {
     error "hold: some nets are not routed"
