@@ -25,5 +25,5 @@ The run
 Open
 ----
 
-When this record was written the router was still in its late iterations, so r26 has no final layout, no views and no
-sign-off run. Its port skew, the check that failed r24, is not yet measured on a routed tile.
+The run was stopped in the router's 32nd iteration, with 5 markers, so r26 has no final layout, no views and no
+sign-off run. r27 makes the same move on r24's routed tile instead.

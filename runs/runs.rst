@@ -373,11 +373,22 @@ both on global-route parasitics with ideal clocks until a clock tree exists. Ove
    * - :doc:`r26_tile_leaf`
      - d1c33f1
      - tile
-     - detailed route from the fix stage, new clock leaves beside the old ones; 5 router markers in its late iterations when recorded
+     - detailed route from the fix stage, new clock leaves beside the old ones; stopped in its 32nd iteration with 5 router markers
      -
      -
      - +15.0 (fix stage, global route)
      - 0
-     - 5 router markers (still routing)
+     - 5 router markers, stopped
      - 50,092
+     - 6,387
+   * - :doc:`r27_tile_leaf_eco`
+     - 514301e
+     - tile
+     - sign-off: SIGNOFF PASS; leaf stage on r24's route, 6 clock leaves moved to the net above
+     - +34.7 (sign-off)
+     - 0
+     - +3.9 (sign-off)
+     - 0
+     - 0 router markers, drc pass
+     - 50,091
      - 6,387

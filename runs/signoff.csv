@@ -8,18 +8,18 @@ vlsu_tile,bench_st_latency_max,4
 vlsu_tile,bench_st_latency_min,4
 vlsu_tile,bench_workload_from_ns,181.527
 vlsu_tile,bench_workload_to_ns,1296.62
-vlsu_tile,cell_area_um2,6336.92
-vlsu_tile,core_area_um2,9780.41
-vlsu_tile,die_area_um2,10362
+vlsu_tile,cell_area_um2,6387
+vlsu_tile,core_area_um2,9757.75
+vlsu_tile,die_area_um2,10338.4
 vlsu_tile,excepted_endpoints,0
 vlsu_tile,exceptions,3
-vlsu_tile,hold_slack_ns,0.010588
+vlsu_tile,hold_slack_ns,0.003887
 vlsu_tile,period_ns,0.943
-vlsu_tile,power_mw,31.7296
-vlsu_tile,setup_slack_ns,0.010206
-vlsu_tile,synth_cells,36015
+vlsu_tile,power_mw,32.9777
+vlsu_tile,setup_slack_ns,0.034651
+vlsu_tile,synth_cells,35936
 vlsu_tile,timed_endpoints,38065
-vlsu_tile,wire_length_um,408523
+vlsu_tile,wire_length_um,446412
 vlsu_top,bench_cycles,1560
 vlsu_top,bench_ld_bytes_per_cycle,512
 vlsu_top,bench_ld_latency_max,5

@@ -12,13 +12,11 @@ The design is not signed off. The RTL at 4d864b4 mends four faults at the ports:
 the cycle in which the link fell counted as dropped, `STATUS.abort` set for an access that had completed in the cycle
 before the fall, a request credit over 8 kept when it came one or two cycles ahead of a request, and a ring read across
 `rst_n` answered with a value that the register never held. The bench's `faults` run shows each, and
-`make check-tb-cases` shows it failing with each fault put back. Both levels are being laid out again on this RTL.
+`make check-tb-cases` shows it failing with each fault put back. The tile is signed off on this RTL; the top is being laid out on it.
 
-- Tile. Run r24 (runs/r24_tile_rtl.rst) routes the mended tile with 0 router markers, and its sign-off run fails one
-  item, port skew (61.4 ps against 47.15 ps): two port registers sat behind a leaf buffer that the fix stage had added
-  for clock-pin slew. The fix stage now hangs such a buffer beside the old leaf (d1c33f1). Run r26
-  (runs/r26_tile_leaf.rst) routes the tile again from that stage. When this was written its detailed route stood at
-  5 markers in the router's late iterations, and it had no sign-off run.
+- Tile. Signed off: run r27 (runs/r27_tile_leaf_eco.rst) has SIGNOFF PASS on the mended RTL. Its route is r24's, and
+  a leaf stage after detailed routing moves the fix stage's six clock leaves that hang below a buffer to the net above
+  (514301e), which brings port skew from r24's 61.4 ps to 37.3 ps (limit 47.15 ps).
 - Top. The top has not been routed on the mended RTL. The last routed top, r18 (runs/r18_top_hold.rst), was built from
   the RTL before 4d864b4 and from tile views that timed the tiles' inputs too kindly, and its figures in the table stand
   for that design only. Run r23 (runs/r23_top_r22.rst) found the clock trunk's west half 45 ps slower at FF than the
@@ -26,7 +24,8 @@ before the fall, a request credit over 8 kept when it came one or two cycles ahe
   DRT-0206 on two port nets. The trunk and the trees' upper nets now run on M5 to M7, the trunk with double spacing,
   and the ECO and hold stages keep hold buffers off the port nets (35cd752). Run r25 (runs/r25_top_trunk.rst), routed
   from r24's clock-tree views, brings the eight tiles' clk pins within 8.1 ps at FF on the extracted route (r23:
-  61.1 ps). Whether the ECO's incremental route now completes is not yet shown.
+  61.1 ps). Whether the ECO's incremental route now completes is not yet shown. Run r28 lays out the top on r27's
+  tile.
 - Open misses of the project's own checks stand in signoff/pending with their figures, as does the top's size
   (18,937 synthesized cells against 1.5 times the planned 12,000, 4,688 of them clamps).
 - The tile views' clock-to-output arcs hold one table, so hold on paths that the tiles launch reads 4 to 9 ps kind at
@@ -34,7 +33,8 @@ before the fall, a request credit over 8 kept when it came one or two cycles ahe
 
 A whole `make signoff` from an empty build folder takes longer than the eight hours that a run may take on this
 machine, and it has not run through in one invocation. The tile flow took 2 h 7 min from an empty folder in r24 (8
-threads, detailed routing 1 h 37 min) and its sign-off run 25 minutes at `-j 4`. The top took 1 h 55 min to global
+threads, detailed routing 1 h 37 min), the leaf stage about 55 minutes more in r27 (two routes, the first stopped on
+DRT-1231), and its sign-off run 25 minutes at `-j 4`. The top took 1 h 55 min to global
 route and 1 h 50 min to route in r23, the routed ECO and final stages 2 h 21 min in r17, the hold and final stages
 1 h 36 min in r18, and its sign-off run 74 minutes at `-j 8` (r18).
 
@@ -42,23 +42,23 @@ route and 1 h 50 min to route in r23, the routed ECO and final stages 2 h 21 min
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Core clock at SS | 943 ps | tile routed, sign-off: setup +33.6 ps (func), +5.42 ns (shift); its run fails on port skew alone (r22, RTL before 4d864b4: SIGNOFF PASS, +10.2 ps) | r24 |
+| Core clock at SS | 943 ps | tile routed, sign-off: SIGNOFF PASS, setup +34.7 ps (func), +5.42 ns (shift) | r27 |
 | | | top routed (RTL before 4d864b4), sign-off: setup +3.4 ps (func), +11.6 ps (vecoff), timed by the tiles' earlier views; with the corrected views, -18.4 ps on paths that the tiles launch | r18, 674a7c6 |
 | | | flat, both levels, budgets from sign-off's top register: setup -16.5 ps (func), out of `u_tile_4` on `mem_st_mask` | r18 own checks, b2212f5 |
-| Hold at FF | no negative slack | tile routed, sign-off: +8.4 ps; top routed (RTL before 4d864b4), sign-off: +1.1 ps in func, +1.7 ps in shift, by the tiles' earlier views; with the corrected views, 4,048 tile input pins below 0 (worst -19.6 ps); flat, budgets from sign-off's top register: -19.2 ps in func and -18.7 ps in shift at FF, -24.7 ps at SS, all at tile input registers | r24, r18, r18 own checks (b2212f5) |
+| Hold at FF | no negative slack | tile routed, sign-off: +3.9 ps; top routed (RTL before 4d864b4), sign-off: +1.1 ps in func, +1.7 ps in shift, by the tiles' earlier views; with the corrected views, 4,048 tile input pins below 0 (worst -19.6 ps); flat, budgets from sign-off's top register: -19.2 ps in func and -18.7 ps in shift at FF, -24.7 ps at SS, all at tile input registers | r27, r18, r18 own checks (b2212f5) |
 | Load and store rate | at least 506.88 bytes a cycle each way | 512 and 512 (bench run workload) | r12, a3452b2 |
 | Latency, every offset and width | fixed, at most 5 cycles | loads 5 to 5, stores 4 to 4 | r12, a3452b2 |
-| Tile size | about 26,000 cells (sign-off bounds synthesis at 39,000) | 35,936 synthesized at `LB_DEPTH` 2, 50,091 routed with hold and port buffers | r24, r24 |
+| Tile size | about 26,000 cells (sign-off bounds synthesis at 39,000) | 35,936 synthesized at `LB_DEPTH` 2, 50,091 routed with hold and port buffers | r24, r27 |
 | Top size | about 12,000 cells (sign-off bounds synthesis at 18,000) | 18,937 synthesized at 4d864b4, 4,688 of them clamps, over the bound (signoff/pending); r18 (RTL before 4d864b4): 40,680 after the hold stage (4,012 um2 by sign-off, without taps and fill) | r25, r18 |
-| Tile starting utilization | 52% | 52.0% at the floorplan, 65.8% routed | r24, r24 |
+| Tile starting utilization | 52% | 52.0% at the floorplan, 65.8% routed | r24, r27 |
 | Tile outline | 2:1 | 142.7 x 72.6 um (r20: 142.67 x 72.63 um) | r03, 00b8160, r20 |
 | Channels between tiles | at most 10 um | 8.5 um | r06, 2e90e27 |
-| SLVT share | at most 32% at each level | 1.2% (tile, routed), 0% (top, r18) | r24, r18 |
+| SLVT share | at most 32% at each level | 1.1% (tile, routed), 0% (top, r18) | r27, r18 |
 | Routing layers | tile M1 to M6, top M1 to M7, M8 and M9 power | tile routed on M2 to M6, top on M2 to M7 | r12, r11 |
-| Static IR drop | tile 0.6%, top 1.8% (3% at 1.25 times the power) | tile 0.57% at 33.0 mW; top (r18) by sign-off 1.6d VDD 0.68%, VDD_VEC 0.19%, VSS 0.72%; with each tile's power spread over its pins (`make check-ir-spread`) VDD 0.68%, VDD_VEC 1.02%, VSS 0.84% | r24, r18 |
-| DRC and LVS | no class of error beyond a stock block's | tile and top: 0 judged markers, LVS clean (tile: drc on 36 sampled windows, r24; top: drc on 325 sampled windows, routing and lvs pass, r16 to r18) | r24, r18 |
-| Clock | tile clock-pin slew at most 60 ps at TT | tile clock-pin slew 46.4 ps, port skew 61.4 ps at SS (limit 47.15, fails), insertion 277.5 ps at SS; top (r18): clock slew 26.8 ps, port skew on clk 30.2 ps (limit 47.2), insertion 660 ps at SS; tiles' clk pins within 8.1 ps at FF on r25's extracted route | r24, r18, r25 |
-| Scan | every chain shifts | tile 4 chains, 1,848 cycles; top 34 chains, 2,238 cycles in 2,939 s on r18 (`make check-scan`, `make check-scan-top`) | r24, r18 own checks |
+| Static IR drop | tile 0.6%, top 1.8% (3% at 1.25 times the power) | tile 0.57% at 33.0 mW (r27); top (r18) by sign-off 1.6d VDD 0.68%, VDD_VEC 0.19%, VSS 0.72%; with each tile's power spread over its pins (`make check-ir-spread`) VDD 0.68%, VDD_VEC 1.02%, VSS 0.84% | r27, r18 |
+| DRC and LVS | no class of error beyond a stock block's | tile and top: 0 judged markers, LVS clean (tile: drc pass, r27; top: drc on 325 sampled windows, routing and lvs pass, r16 to r18) | r27, r18 |
+| Clock | tile clock-pin slew at most 60 ps at TT | tile clock-pin slew 46.4 ps, port skew 37.3 ps (limit 47.15), insertion 278.0 ps at SS; top (r18): clock slew 26.8 ps, port skew on clk 30.2 ps (limit 47.2), insertion 660 ps at SS; tiles' clk pins within 8.1 ps at FF on r25's extracted route | r27, r18, r25 |
+| Scan | every chain shifts | tile 4 chains, 1,848 cycles (r27); top 34 chains, 2,238 cycles in 2,939 s on r18 (`make check-scan`, `make check-scan-top`) | r27, r18 own checks |
 | Four-state reset | no control output unknown after reset | tile and top synthesized netlists at 780b3cc, 300 cycles (`make check-xprop`, in `make ci`); final netlists of r13's tile and r18's top | 780b3cc, r13, r18 |
 | Isolation simulation | no unknown at top flops or north outputs | holds on the final top of r18 (and r10, r11, r15, r17): 2,303 registers and 15 north-edge outputs known in each of 3,000 cycles (`make check-isolation`) | r18 |
 | Clamp netlist check | every crossing through a clamp in the always-on strip | final r16 to r18 tops: pass, 4,688 clamps (r10: 9 failures, from lane hold buffers off the lane band and a resized clamp) | r18, r10 own checks |
