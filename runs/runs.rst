@@ -392,3 +392,14 @@ both on global-route parasitics with ideal clocks until a clock tree exists. Ove
      - 0 router markers, drc pass
      - 50,091
      - 6,387
+   * - :doc:`r28_top_tile_r27`
+     - 56faa16
+     - top
+     - ECO route on r27's tile views, hold stage running when recorded; no final layout or sign-off yet
+     - -0.0 (ECO, extracted)
+     -
+     - +3.2 (ECO, extracted)
+     - 0
+     - 0 router markers (route and ECO route)
+     - 38,412
+     - 3,850

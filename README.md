@@ -12,20 +12,21 @@ The design is not signed off. The RTL at 4d864b4 mends four faults at the ports:
 the cycle in which the link fell counted as dropped, `STATUS.abort` set for an access that had completed in the cycle
 before the fall, a request credit over 8 kept when it came one or two cycles ahead of a request, and a ring read across
 `rst_n` answered with a value that the register never held. The bench's `faults` run shows each, and
-`make check-tb-cases` shows it failing with each fault put back. The tile is signed off on this RTL; the top is being laid out on it.
+`make check-tb-cases` shows it failing with each fault put back. The tile is signed off on this RTL; the top is laid out
+on it up to its ECO (r28) and not yet signed off.
 
 - Tile. Signed off: run r27 (runs/r27_tile_leaf_eco.rst) has SIGNOFF PASS on the mended RTL. Its route is r24's, and
   a leaf stage after detailed routing moves the fix stage's six clock leaves that hang below a buffer to the net above
   (514301e), which brings port skew from r24's 61.4 ps to 37.3 ps (limit 47.15 ps).
-- Top. The top has not been routed on the mended RTL. The last routed top, r18 (runs/r18_top_hold.rst), was built from
-  the RTL before 4d864b4 and from tile views that timed the tiles' inputs too kindly, and its figures in the table stand
-  for that design only. Run r23 (runs/r23_top_r22.rst) found the clock trunk's west half 45 ps slower at FF than the
-  east on the detailed route, because the router had laid its M4 wire in 4 um pieces, and its ECO route stopped with
-  DRT-0206 on two port nets. The trunk and the trees' upper nets now run on M5 to M7, the trunk with double spacing,
-  and the ECO and hold stages keep hold buffers off the port nets (35cd752). Run r25 (runs/r25_top_trunk.rst), routed
-  from r24's clock-tree views, brings the eight tiles' clk pins within 8.1 ps at FF on the extracted route (r23:
-  61.1 ps). Whether the ECO's incremental route now completes is not yet shown. Run r28 lays out the top on r27's
-  tile.
+- Top. Run r28 (runs/r28_top_tile_r27.rst) lays out the top on the mended RTL and r27's tile views: 0 router markers
+  after detailed routing and after the ECO's incremental route, setup -0.0 ps at SS (out of `u_tile_1` into
+  `mem_st_mask[76]`) and hold +3.2 ps on the ECO's own extraction. Its hold and final stages, the GDS and the top's
+  sign-off run had not run when this was written, so the top is not signed off on this RTL. The last signed-off top
+  figures in the table come from r18 (runs/r18_top_hold.rst), built from the RTL before 4d864b4 and from tile views
+  that timed the tiles' inputs too kindly; they stand for that design only. The trunk and the trees' upper nets run on
+  M5 to M7, the trunk with double spacing, and the ECO and hold stages keep hold buffers off the port nets (35cd752);
+  on r28's tree the eight tiles' clk pins lie within 2.8 ps at SS (placement estimates), and on r25's extracted route
+  within 8.1 ps at FF (r23: 61.1 ps).
 - Open misses of the project's own checks stand in signoff/pending with their figures, as does the top's size
   (18,937 synthesized cells against 1.5 times the planned 12,000, 4,688 of them clamps).
 - The tile views' clock-to-output arcs hold one table, so hold on paths that the tiles launch reads 4 to 9 ps kind at
@@ -43,13 +44,14 @@ route and 1 h 50 min to route in r23, the routed ECO and final stages 2 h 21 min
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
 | Core clock at SS | 943 ps | tile routed, sign-off: SIGNOFF PASS, setup +34.7 ps (func), +5.42 ns (shift) | r27 |
+| | | top routed on the mended RTL, after the ECO, by the flow's own extraction (no sign-off run yet): setup -0.0 ps (func), hold +3.2 ps | r28 |
 | | | top routed (RTL before 4d864b4), sign-off: setup +3.4 ps (func), +11.6 ps (vecoff), timed by the tiles' earlier views; with the corrected views, -18.4 ps on paths that the tiles launch | r18, 674a7c6 |
 | | | flat, both levels, budgets from sign-off's top register: setup -16.5 ps (func), out of `u_tile_4` on `mem_st_mask` | r18 own checks, b2212f5 |
 | Hold at FF | no negative slack | tile routed, sign-off: +3.9 ps; top routed (RTL before 4d864b4), sign-off: +1.1 ps in func, +1.7 ps in shift, by the tiles' earlier views; with the corrected views, 4,048 tile input pins below 0 (worst -19.6 ps); flat, budgets from sign-off's top register: -19.2 ps in func and -18.7 ps in shift at FF, -24.7 ps at SS, all at tile input registers | r27, r18, r18 own checks (b2212f5) |
 | Load and store rate | at least 506.88 bytes a cycle each way | 512 and 512 (bench run workload) | r12, a3452b2 |
 | Latency, every offset and width | fixed, at most 5 cycles | loads 5 to 5, stores 4 to 4 | r12, a3452b2 |
 | Tile size | about 26,000 cells (sign-off bounds synthesis at 39,000) | 35,936 synthesized at `LB_DEPTH` 2, 50,091 routed with hold and port buffers | r24, r27 |
-| Top size | about 12,000 cells (sign-off bounds synthesis at 18,000) | 18,937 synthesized at 4d864b4, 4,688 of them clamps, over the bound (signoff/pending); r18 (RTL before 4d864b4): 40,680 after the hold stage (4,012 um2 by sign-off, without taps and fill) | r25, r18 |
+| Top size | about 12,000 cells (sign-off bounds synthesis at 18,000) | 18,937 synthesized at 4d864b4, 4,688 of them clamps, over the bound (signoff/pending); 38,412 after the ECO (3,850 um2 without taps, OpenDB count); r18 (RTL before 4d864b4): 40,680 after the hold stage (4,012 um2 by sign-off, without taps and fill) | r28, r28, r18 |
 | Tile starting utilization | 52% | 52.0% at the floorplan, 65.8% routed | r24, r27 |
 | Tile outline | 2:1 | 142.7 x 72.6 um (r20: 142.67 x 72.63 um) | r03, 00b8160, r20 |
 | Channels between tiles | at most 10 um | 8.5 um | r06, 2e90e27 |
