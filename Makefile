@@ -4,6 +4,7 @@ JOBS ?= 4
 
 include flow/flow.mk
 include flow/top.mk
+include flow/top_flavour.mk
 include tb/tb.mk
 include tests/floorplan.mk
 include tests/sim.mk

@@ -1,7 +1,12 @@
 source [file dirname [info script]]/setup.tcl
 
-read_db $build/8_hold.odb
+read_db $build/8_5_flavour.odb
 read_corners
+foreach corner {SS FF} {
+  foreach lib $::env(TOP_ECO_LIBS_$corner) {
+    read_liberty -corner [string tolower $corner] $lib
+  }
+}
 set ::clock_tree_built 1
 top_timing_setup $::env(TOP_SDC_FUNC)
 set_propagated_clock [all_clocks]
