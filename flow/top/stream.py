@@ -11,11 +11,12 @@ env = os.environ
 # READ THE ROUTED DEF
 # The platform's .lyt gives the layer map. Its LEF paths count from the DEF's
 # folder, so absolute paths replace them: a LEF that is not found costs every
-# signal via with a warning only.
+# signal via with a warning only. Without its LEF a cell of the flavour stage
+# stood at the wrong place when flipped (run r28).
 technology = db.Technology()
 technology.load(os.path.join(env["TOP_PLATFORM"], "KLayout", "asap7.lyt"))
 options = technology.load_layout_options
-lefs = [env["TOP_TECH_LEF"]] + env["TOP_CELL_LEFS"].split() + [env["TOP_TILE_LEF"]]
+lefs = [env["TOP_TECH_LEF"]] + env["TOP_CELL_LEFS"].split() + env["TOP_ECO_LEFS"].split() + [env["TOP_TILE_LEF"]]
 for lef in lefs:
     if not os.path.isfile(lef):
         raise SystemExit(f"stream: no LEF {lef}")
