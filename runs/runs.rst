@@ -393,13 +393,13 @@ both on global-route parasitics with ideal clocks until a clock tree exists. Ove
      - 50,091
      - 6,387
    * - :doc:`r28_top_tile_r27`
-     - 56faa16
+     - a360f99
      - top
-     - ECO route on r27's tile views, hold stage running when recorded; no final layout or sign-off yet
-     - -0.0 (ECO, extracted)
-     -
-     - +3.2 (ECO, extracted)
+     - sign-off: SIGNOFF OPEN, ir alone open on its tool row (VSS 3.00% at the tiles' centres; check-ir-spread 0.84%); flavour stage after the hold stage, 6 output buffers to SLVT; check-flat passes
+     - +4.6 (sign-off)
      - 0
-     - 0 router markers (route and ECO route)
-     - 38,412
+     - +4.0 (sign-off)
+     - 0
+     - 0 router markers, drc and lvs pass
+     - 38,416
      - 3,850

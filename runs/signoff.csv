@@ -29,18 +29,18 @@ vlsu_top,bench_st_latency_max,4
 vlsu_top,bench_st_latency_min,4
 vlsu_top,bench_workload_from_ns,181.527
 vlsu_top,bench_workload_to_ns,1296.62
-vlsu_top,cell_area_um2,4011.72
+vlsu_top,cell_area_um2,3850.1
 vlsu_top,core_area_um2,151153
 vlsu_top,die_area_um2,152503
 vlsu_top,excepted_endpoints,236
 vlsu_top,exceptions,16
-vlsu_top,hold_slack_ns,0.001135
+vlsu_top,hold_slack_ns,0.00398
 vlsu_top,ld_latency_spread,0
 vlsu_top,max_delays_ns,0.943
 vlsu_top,period_ns,0.943
-vlsu_top,power_mw,278.991
-vlsu_top,setup_slack_ns,0.00338
+vlsu_top,power_mw,287.643
+vlsu_top,setup_slack_ns,0.004584
 vlsu_top,st_latency_spread,0
-vlsu_top,synth_cells,19006
-vlsu_top,timed_endpoints,52393
-vlsu_top,wire_length_um,596395
+vlsu_top,synth_cells,18937
+vlsu_top,timed_endpoints,52400
+vlsu_top,wire_length_um,597841

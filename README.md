@@ -6,65 +6,66 @@ elements to four 128-bit lane ports, and take the reverse path for stores. A top
 beat streams and holds the configuration ring, the power sequencer and the isolation clamps of the switchable tile supply
 VDD_VEC. The kit is ASAP7 and the core clock is 943 ps at SS.
 
-![Routed top of run r18, eight tiles under the always-on strip](runs/r18_top_hold.png)
+![Final top of run r28, eight tiles under the always-on strip](runs/r28_top_final.png)
 
-The design is not signed off. The RTL at 4d864b4 mends four faults at the ports: a load beat that the memory drove in
-the cycle in which the link fell counted as dropped, `STATUS.abort` set for an access that had completed in the cycle
-before the fall, a request credit over 8 kept when it came one or two cycles ahead of a request, and a ring read across
-`rst_n` answered with a value that the register never held. The bench's `faults` run shows each, and
-`make check-tb-cases` shows it failing with each fault put back. The tile is signed off on this RTL; the top is laid out
-on it up to its ECO (r28) and not yet signed off.
+The RTL at 4d864b4 mends four faults at the ports: a load beat that the memory drove in the cycle in which the link
+fell counted as dropped, `STATUS.abort` set for an access that had completed in the cycle before the fall, a request
+credit over 8 kept when it came one or two cycles ahead of a request, and a ring read across `rst_n` answered with a
+value that the register never held. The bench's `faults` run shows each, and `make check-tb-cases` shows it failing
+with each fault put back. Both levels are laid out on this RTL. No ECO script or metal patch of an earlier layout is
+kept for these mends: both levels were laid out again from their RTL.
 
 - Tile. Signed off: run r27 (runs/r27_tile_leaf_eco.rst) has SIGNOFF PASS on the mended RTL. Its route is r24's, and
   a leaf stage after detailed routing moves the fix stage's six clock leaves that hang below a buffer to the net above
   (514301e), which brings port skew from r24's 61.4 ps to 37.3 ps (limit 47.15 ps).
-- Top. Run r28 (runs/r28_top_tile_r27.rst) lays out the top on the mended RTL and r27's tile views: 0 router markers
-  after detailed routing and after the ECO's incremental route, setup -0.0 ps at SS (out of `u_tile_1` into
-  `mem_st_mask[76]`) and hold +3.2 ps on the ECO's own extraction. Its hold and final stages, the GDS and the top's
-  sign-off run had not run when this was written, so the top is not signed off on this RTL. The last signed-off top
-  figures in the table come from r18 (runs/r18_top_hold.rst), built from the RTL before 4d864b4 and from tile views
-  that timed the tiles' inputs too kindly; they stand for that design only. The trunk and the trees' upper nets run on
-  M5 to M7, the trunk with double spacing, and the ECO and hold stages keep hold buffers off the port nets (35cd752);
-  on r28's tree the eight tiles' clk pins lie within 2.8 ps at SS (placement estimates), and on r25's extracted route
-  within 8.1 ps at FF (r23: 61.1 ps).
-- Open misses of the project's own checks stand in signoff/pending with their figures, as does the top's size
-  (18,937 synthesized cells against 1.5 times the planned 12,000, 4,688 of them clamps).
-- The tile views' clock-to-output arcs hold one table, so hold on paths that the tiles launch reads 4 to 9 ps kind at
-  FF (r18). Flat timing across both levels is the check on it.
+- Top. Run r28 (runs/r28_top_tile_r27.rst) on r27's tile views: sign-off reads SIGNOFF OPEN, every check passing but
+  the static drop, which stays open on its `tool:` row in signoff/pending. The check sets each tile's power on the
+  tile instance, and the grid solver puts that current at the centre of the tile's pin shapes, so VSS reads 3.00% at
+  each tile's centre against 1.8%. `make check-ir-spread` stands in: with each tile's power shared by the top's V6
+  cuts onto its pins it reads VDD 0.59%, VDD_VEC 1.06% and VSS 0.84% on r28. The top is therefore not signed off.
+- A flavour stage after the top's hold stage (2e42cd1) times SS alone with the SPEF read first, as sign-off times a
+  corner, and sets the last setup misses with SLVT twins of their cells: on r28 six output buffers, which took
+  `mem_st_mask[76]` from -3.0 ps to +4.6 ps. The flow's two-corner sessions read the port budgets from a register
+  12.9 ps later at SS than sign-off does, so they read port paths that much kinder.
+- Flat timing of both levels (`make check-flat`) passes on r27 and r28 in every mode and corner: setup +3.2 ps at SS
+  (out of `u_tile_1` into `mem_st_data[686]`), hold +4.0 ps at FF.
+- The tile views' clock-to-output arcs hold one table, so hold on paths that the tiles launch reads 4 to 9 ps kind
+  at FF (r18). Flat timing is the check on it.
 
 A whole `make signoff` from an empty build folder takes longer than the eight hours that a run may take on this
 machine, and it has not run through in one invocation. The tile flow took 2 h 7 min from an empty folder in r24 (8
 threads, detailed routing 1 h 37 min), the leaf stage about 55 minutes more in r27 (two routes, the first stopped on
 DRT-1231), and its sign-off run 25 minutes at `-j 4`. The top took 1 h 55 min to global
-route and 1 h 50 min to route in r23, the routed ECO and final stages 2 h 21 min in r17, the hold and final stages
-1 h 36 min in r18, and its sign-off run 74 minutes at `-j 8` (r18).
+route and 1 h 50 min to route in r23, the routed ECO and final stages 2 h 21 min in r17; in r28 detailed routing
+took 65 minutes at 13 threads, the hold stage 46 minutes, the flavour stage 4 minutes and the final stage with its
+GDS 9 minutes. The top's sign-off run took 74 minutes at `-j 8` in r18 and 88 minutes at `-j 6` in r28, beside the
+own checks.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
 | Core clock at SS | 943 ps | tile routed, sign-off: SIGNOFF PASS, setup +34.7 ps (func), +5.42 ns (shift) | r27 |
-| | | top routed on the mended RTL, after the ECO, by the flow's own extraction (no sign-off run yet): setup -0.0 ps (func), hold +3.2 ps | r28 |
-| | | top routed (RTL before 4d864b4), sign-off: setup +3.4 ps (func), +11.6 ps (vecoff), timed by the tiles' earlier views; with the corrected views, -18.4 ps on paths that the tiles launch | r18, 674a7c6 |
-| | | flat, both levels, budgets from sign-off's top register: setup -16.5 ps (func), out of `u_tile_4` on `mem_st_mask` | r18 own checks, b2212f5 |
-| Hold at FF | no negative slack | tile routed, sign-off: +3.9 ps; top routed (RTL before 4d864b4), sign-off: +1.1 ps in func, +1.7 ps in shift, by the tiles' earlier views; with the corrected views, 4,048 tile input pins below 0 (worst -19.6 ps); flat, budgets from sign-off's top register: -19.2 ps in func and -18.7 ps in shift at FF, -24.7 ps at SS, all at tile input registers | r27, r18, r18 own checks (b2212f5) |
+| | | top routed, sign-off (SIGNOFF OPEN, the static drop alone open): setup +4.6 ps (func, out of `u_tile_1` into `mem_st_data[686]`), +39.4 ps (vecoff), +0.90 ns (shift) | r28 |
+| | | flat, both levels (`make check-flat`): setup +3.2 ps (func), +39.4 ps (vecoff) | r27 and r28 own checks |
+| Hold at FF | no negative slack | tile routed, sign-off: +3.9 ps; top routed, sign-off: +4.3 ps (func), +4.8 ps (vecoff), +4.0 ps (shift); flat, both levels: +4.0 ps (func), +4.3 ps (vecoff), +4.0 ps (shift), and at SS +6.6 ps (func) | r27, r28, r27 and r28 own checks |
 | Load and store rate | at least 506.88 bytes a cycle each way | 512 and 512 (bench run workload) | r12, a3452b2 |
 | Latency, every offset and width | fixed, at most 5 cycles | loads 5 to 5, stores 4 to 4 | r12, a3452b2 |
 | Tile size | about 26,000 cells (sign-off bounds synthesis at 39,000) | 35,936 synthesized at `LB_DEPTH` 2, 50,091 routed with hold and port buffers | r24, r27 |
-| Top size | about 12,000 cells (sign-off bounds synthesis at 18,000) | 18,937 synthesized at 4d864b4, 4,688 of them clamps, over the bound (signoff/pending); 38,412 after the ECO (3,850 um2 without taps, OpenDB count); r18 (RTL before 4d864b4): 40,680 after the hold stage (4,012 um2 by sign-off, without taps and fill) | r28, r28, r18 |
+| Top size | about 12,000 cells (sign-off bounds synthesis at 18,000) | 18,937 synthesized at 4d864b4, 4,688 of them clamps; sign-off counts 13,954 of them, buffers and ties aside; 38,416 after the hold and flavour stages (3,850 um2 by sign-off, without taps and fill) | r28 |
 | Tile starting utilization | 52% | 52.0% at the floorplan, 65.8% routed | r24, r27 |
 | Tile outline | 2:1 | 142.7 x 72.6 um (r20: 142.67 x 72.63 um) | r03, 00b8160, r20 |
 | Channels between tiles | at most 10 um | 8.5 um | r06, 2e90e27 |
-| SLVT share | at most 32% at each level | 1.1% (tile, routed), 0% (top, r18) | r27, r18 |
+| SLVT share | at most 32% at each level | 1.1% (tile, routed), 0.016% (top, 6 output buffers) | r27, r28 |
 | Routing layers | tile M1 to M6, top M1 to M7, M8 and M9 power | tile routed on M2 to M6, top on M2 to M7 | r12, r11 |
-| Static IR drop | tile 0.6%, top 1.8% (3% at 1.25 times the power) | tile 0.57% at 33.0 mW (r27); top (r18) by sign-off 1.6d VDD 0.68%, VDD_VEC 0.19%, VSS 0.72%; with each tile's power spread over its pins (`make check-ir-spread`) VDD 0.68%, VDD_VEC 1.02%, VSS 0.84% | r27, r18 |
-| DRC and LVS | no class of error beyond a stock block's | tile and top: 0 judged markers, LVS clean (tile: drc pass, r27; top: drc on 325 sampled windows, routing and lvs pass, r16 to r18) | r27, r18 |
-| Clock | tile clock-pin slew at most 60 ps at TT | tile clock-pin slew 46.4 ps, port skew 37.3 ps (limit 47.15), insertion 278.0 ps at SS; top (r18): clock slew 26.8 ps, port skew on clk 30.2 ps (limit 47.2), insertion 660 ps at SS; tiles' clk pins within 8.1 ps at FF on r25's extracted route | r27, r18, r25 |
-| Scan | every chain shifts | tile 4 chains, 1,848 cycles (r27); top 34 chains, 2,238 cycles in 2,939 s on r18 (`make check-scan`, `make check-scan-top`) | r27, r18 own checks |
-| Four-state reset | no control output unknown after reset | tile and top synthesized netlists at 780b3cc, 300 cycles (`make check-xprop`, in `make ci`); final netlists of r13's tile and r18's top | 780b3cc, r13, r18 |
-| Isolation simulation | no unknown at top flops or north outputs | holds on the final top of r18 (and r10, r11, r15, r17): 2,303 registers and 15 north-edge outputs known in each of 3,000 cycles (`make check-isolation`) | r18 |
-| Clamp netlist check | every crossing through a clamp in the always-on strip | final r16 to r18 tops: pass, 4,688 clamps (r10: 9 failures, from lane hold buffers off the lane band and a resized clamp) | r18, r10 own checks |
-| Power intent | two domains, every tile output through its own clamp | synthesized netlists pass (`make check-upf`); the final r11 top passes the hand-off check (r10's failed on the same clamps and buffers) | r11, r10 own checks |
+| Static IR drop | tile 0.6%, top 1.8% (3% at 1.25 times the power) | tile 0.57% at 33.0 mW (r27); top (r28) by sign-off VDD 0.59%, VDD_VEC 1.48%, VSS 3.00% (open on its `tool:` row: each tile's power at the centre of its pin shapes); with each tile's power shared by the top's V6 cuts onto its pins (`make check-ir-spread`) VDD 0.59%, VDD_VEC 1.06%, VSS 0.84%; top power 287.6 mW | r27, r28 |
+| DRC and LVS | no class of error beyond a stock block's | tile and top: 0 judged markers, LVS clean (tile: drc pass, r27; top: drc on 325 sampled windows, routing and lvs pass, r28) | r27, r28 |
+| Clock | tile clock-pin slew at most 60 ps at TT | tile clock-pin slew 46.4 ps, port skew 37.3 ps (limit 47.15), insertion 278.0 ps at SS; top: clock slew 23.6 ps at TT, port skew on clk 21.3 ps at SS (limit 47.15), registers' mean insertion 599.9 ps at SS, tiles' clk pins 237.2 to 249.9 ps ahead of it (final stage's extraction) | r27, r28 |
+| Scan | every chain shifts | tile 4 chains, 1,848 cycles (r27); top 34 chains, 2,239 cycles in 34 minutes on r28 (`make check-scan`, `make check-scan-top`) | r27, r28 own checks |
+| Four-state reset | no control output unknown after reset | tile and top synthesized netlists at 780b3cc, 300 cycles (`make check-xprop`, in `make ci`); final netlists of r27's tile and r28's top | 780b3cc, r27 and r28 own checks |
+| Isolation simulation | no unknown at top flops or north outputs | holds on the final top of r28 (and r10, r11, r15, r17, r18): 2,304 registers and 15 north-edge outputs known in each of 3,000 cycles (`make check-isolation`) | r28 |
+| Clamp netlist check | every crossing through a clamp in the always-on strip | final r16 to r18 and r28 tops: pass, 4,688 clamps (r10: 9 failures, from lane hold buffers off the lane band and a resized clamp) | r28, r10 own checks |
+| Power intent | two domains, every tile output through its own clamp | synthesized netlists pass (`make check-upf`); the hand-off netlists of r27's tile and r28's top pass (`make handoff`; r10's failed on the same clamps and buffers) | r28, r10 own checks |
 | Coverage | 90% of lines and branches | top 99.1% and 96.9%, tile 100% and 99.2% (`make ci`) | RTL and bench at 780b3cc |
 | Mutants | 26 of 30, 14 of 20 in control | top 30 of 30 and 19 of 20 in control, tile 30 of 30 and 20 of 20; the top's one survivor (ring_sync.sv line 80) is proved equivalent by `make check-formal` | RTL and bench at 780b3cc |
 
