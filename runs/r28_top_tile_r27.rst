@@ -173,8 +173,9 @@ record not applicable.
 
 The drop: the check sets each tile's power on the tile instance, and the grid solver puts that current at the centre
 of the tile's pin shapes. Every tile's centre node reads 20.7 to 21.0 mV on VSS, the top's own cells at most 10.6 mV.
-signoff/pending holds the ``tool:`` row, as it did for r15 and r17 (2.83%); r18 read 0.72% under the same version,
-and we have not found why its figure differs. ``make check-ir-spread`` shares each tile's power over the top's V6
+signoff/pending holds the ``tool:`` row, as it did for r15 and r17 (VSS 2.83%, VDD_VEC 1.55%). r18 read VSS 0.72%
+and VDD_VEC 0.19% under the same version; as we read it, that run counted no power for the tiles, while this one
+counts each at the 32.98 mW of r27's run (its power check says so), but we have not shown it. ``make check-ir-spread`` shares each tile's power over the top's V6
 cuts onto its pins: VDD 0.59%, VDD_VEC 1.06%, VSS 0.84% (5.85 mV at ``input5462``), each within 1.8%.
 
 runs/signoff.csv holds this run's figures.
