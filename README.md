@@ -12,8 +12,8 @@ The RTL at 4d864b4 mends four faults at the ports: a load beat that the memory d
 fell counted as dropped, `STATUS.abort` set for an access that had completed in the cycle before the fall, a request
 credit over 8 kept when it came one or two cycles ahead of a request, and a ring read across `rst_n` answered with a
 value that the register never held. The bench's `faults` run shows each, and `make check-tb-cases` shows it failing
-with each fault put back. Both levels are laid out on this RTL. No ECO script or metal patch of an earlier layout is
-kept for these mends: both levels were laid out again from their RTL.
+with each fault put back. Both levels are laid out on this RTL, each from its RTL through the whole flow, so the
+mends needed no ECO script or metal patch on an earlier layout; every stage script in flow/ runs in the present flow.
 
 - Tile. Signed off: run r27 (runs/r27_tile_leaf_eco.rst) has SIGNOFF PASS on the mended RTL. Its route is r24's, and
   a leaf stage after detailed routing moves the fix stage's six clock leaves that hang below a buffer to the net above
@@ -26,7 +26,7 @@ kept for these mends: both levels were laid out again from their RTL.
 - A flavour stage after the top's hold stage (2e42cd1) times SS alone with the SPEF read first, as sign-off times a
   corner, and sets the last setup misses with SLVT twins of their cells: on r28 six output buffers, which took
   `mem_st_mask[76]` from -3.0 ps to +4.6 ps. The flow's two-corner sessions read the port budgets from a register
-  12.9 ps later at SS than sign-off does, so they read port paths that much kinder.
+  12.9 ps later at SS than sign-off does (r28), so they read port paths that much kinder.
 - Flat timing of both levels (`make check-flat`) passes on r27 and r28 in every mode and corner: setup +3.2 ps at SS
   (out of `u_tile_1` into `mem_st_data[686]`), hold +4.0 ps at FF.
 - The tile views' clock-to-output arcs hold one table, so hold on paths that the tiles launch reads 4 to 9 ps kind
