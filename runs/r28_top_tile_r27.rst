@@ -108,7 +108,7 @@ layout (``signoff run signoff/vlsu_top.toml -j 8``), stopped once its result was
 - ir fails: VSS 3.00% (21.0 mV) at the centre of ``u_tile_6``; see below.
 
 The data arrival (1134.7 ps) is the same in both readings. The difference is the port budgets' reference register,
-which the SDC's helper chooses when the SDC is read as the register whose clock arrival lies nearest the mean of
+which the SDC's at_mean_arrival procedure chooses when the SDC is read as the register whose clock arrival lies nearest the mean of
 the corners loaded. The flow's stages load SS and FF and read the SDC before the SPEF, and took a register 12.9 ps
 later at SS (654.6 ps against 641.7 ps); sign-off loads one corner and reads its SPEF first.
 
