@@ -8,14 +8,7 @@ VDD_VEC. The kit is ASAP7 and the core clock is 943 ps at SS.
 
 ![Final top of run r28, eight tiles under the always-on strip](runs/r28_top_final.png)
 
-The RTL at 4d864b4 mends four faults at the ports: a load beat that the memory drove in the cycle in which the link
-fell counted as dropped, `STATUS.abort` set for an access that had completed in the cycle before the fall, a request
-credit over 8 kept when it came one or two cycles ahead of a request, and a ring read across `rst_n` answered with a
-value that the register never held. The bench's `faults` run shows each, and `make check-tb-cases` shows it failing
-with each fault put back. Both levels are laid out on this RTL, each from its RTL through the whole flow, so the
-mends needed no ECO script or metal patch on an earlier layout; every stage script in flow/ runs in the present flow.
-
-- Tile. Signed off: run r27 (runs/r27_tile_leaf_eco.rst) has SIGNOFF PASS on the mended RTL. Its route is r24's, and
+- Tile. Signed off: run r27 (runs/r27_tile_leaf_eco.rst) has SIGNOFF PASS on the present RTL. Its route is r24's, and
   a leaf stage after detailed routing moves the fix stage's six clock leaves that hang below a buffer to the net above
   (514301e), which brings port skew from r24's 61.4 ps to 37.3 ps (limit 47.15 ps).
 - Top. Run r28 (runs/r28_top_tile_r27.rst) on r27's tile views: sign-off reads SIGNOFF OPEN, every check passing but
@@ -83,7 +76,7 @@ Icarus Verilog and KLayout, and the ASAP7 platform of OpenROAD-flow-scripts in `
 | `make ci` | the checks of every landing (the test command, about 45 minutes here): lock, design, bench, coverage and mutants at both levels, the tile flow through global placement and scan stitching, the early sign-off of the placed tile and the synthesized top, the floorplan and scan targets, the power intent, the formal proof and the bench's cases (the lane registers and the four port faults put back), each with its bad inputs |
 | `make tb` | every bench run on the RTL |
 | `make tile-final tile-views` | the tile flow to a routed database, GDS and views in build/vlsu_tile |
-| `make top-final` | the top flow on the tile's views to a routed database and GDS in build/vlsu_top, through the routed ECO and hold stages |
+| `make top-final` | the top flow on the tile's views to a routed database and GDS in build/vlsu_top, through the routed ECO, hold and flavour stages |
 | `make check-clamps` | the clamp netlist check on the placed or final top |
 | `make check-upf` | the UPF of both levels read into OpenROAD on the synthesized netlists (or a final one, `UPF_TOP_NETLIST`), with every clamp, crossing and supply pin checked; `make check-upf-cases` shows it refusing eight bad inputs |
 | `make check-flat` | flat timing of the top with its eight tiles in sta, one session for each mode and corner, with the top's SPEF and the tile's SPEF on every copy; it needs both levels' sign-off runs in build/signoff |
